@@ -1,0 +1,46 @@
+{
+  "top": "tce_slice",
+  "files": [
+    "rtl/tce_clock_gate.sv",
+    "rtl/tce_sram_256x128.sv",
+    "rtl/tce_lane.sv",
+    "rtl/tce_bank_arb.sv",
+    "rtl/tce_bank_xbar.sv",
+    "rtl/tce_fill_buffer.sv",
+    "rtl/tce_slice_tasks.sv",
+    "rtl/tce_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.851, "target_ns": 0.851}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tce_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/tce_sync.sv",
+      "rtl/tce_reset_sync.sv",
+      "rtl/tce_sram_256x64.sv",
+      "rtl/tce_sram_2048x39.sv",
+      "rtl/tce_spine_stage.sv",
+      "rtl/tce_apb_slave.sv",
+      "rtl/tce_regs.sv",
+      "rtl/tce_task_queue.sv",
+      "rtl/tce_dispatch.sv",
+      "rtl/tce_fill.sv",
+      "rtl/tce_count_acc.sv",
+      "rtl/tce_top.sv",
+      "tb/tce_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tce_lane_model.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tce_slice/config.mk", "sdc": ["constraints/tce_slice_func.sdc"]},
+  "goal": {"figure": "bench_merge_ids_per_lane_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,50 @@
+# ============================================================
+# tce_slice.toml
+# Sign-off configuration of the slice partition
+# ============================================================
+
+include = "signoff/tce_slice.limits.toml"
+design  = "designs/tce_slice.json"
+
+[files]
+synth = "build/tce_slice/synth/tce_slice.v"
+def   = "build/tce_slice/final/tce_slice.def"
+gds   = "build/tce_slice/final/tce_slice.gds"
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tce_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tce_slice_shift.sdc"]
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+
+[power]
+mode     = "func"
+macro_mw = { fakeram_256x128 = 5.0 }

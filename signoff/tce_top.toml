@@ -1,0 +1,74 @@
+# ============================================================
+# tce_top.toml
+# Sign-off configuration of the engine top
+# ============================================================
+
+include = "signoff/tce_top.limits.toml"
+design  = "designs/tce_top.json"
+
+[files]
+synth = "build/tce_top/synth/tce_top.v"
+def   = "build/tce_top/final/tce_top.def"
+gds   = "build/tce_top/final/tce_top.gds"
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tce_top_shift.sdc"]
+
+# ------------------------------------------------------------
+# Macros and the hardened slice
+# ------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "tce_slice"
+lef  = "build/tce_slice/views/tce_slice.lef"
+gds  = "build/tce_slice/final/tce_slice.gds"
+lib  = { slow = "build/tce_slice/views/tce_slice_slow.lib", typical = "build/tce_slice/views/tce_slice_typical.lib", fast = "build/tce_slice/views/tce_slice_fast.lib" }
+
+# ------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through its own synchronizer"
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+
+[power]
+mode     = "func"
+macro_mw = { fakeram7_2048x39 = 4.0, fakeram_256x64 = 3.0 }
