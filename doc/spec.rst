@@ -30,7 +30,7 @@ Item                                    Value
 ======================================  =====================================
 Core clock ``clk``                      1.175 GHz (851 ps), 10 ns in ``shift``
 APB clock ``pclk``                      100 MHz, asynchronous to ``clk``
-Slices                                  4, each with ``LANES`` lanes (4 to 8)
+Slices                                  4, each with ``LANES`` lanes (6)
 List store                              8,192 IDs of 32 bits per slice
 Count store                             8,192 vertices of 32 bits plus SEC-DED
 Task queue                              256 tasks of 128 bits
@@ -228,12 +228,12 @@ Unit                Function
 ``tce_slice_tasks`` task FIFO of 8 entries, assignment to the lowest free
                     lane, result collection, task and result credits
 ``tce_lane``        two windows, 16 comparators, match counter, advance
-                    decision, a prefetch buffer of 8 words per list, next-task
+                    decision, a prefetch buffer of 16 words per list, next-task
                     lookahead, galloping search state
-``tce_bank_xbar``   request crossbar from the lanes to the eight bank
-                    arbiters, and return crossbar from the banks to the lanes
-``tce_bank_arb``    8 instances, one grant per bank per cycle among probes,
-                    refill writes and stream reads
+``tce_bank_xbar``   allocator and request crossbar from the lanes to the
+                    eight bank arbiters, and return crossbar to the lanes
+``tce_bank_arb``    8 instances, one proposal and grant per bank per cycle
+                    among probes, refill writes and stream reads
 ``tce_fill_buffer`` splits each 512-bit fill beat into four 128-bit words
                     queued for their banks
 ==================  =========================================================
@@ -288,14 +288,15 @@ registers as the slices' reset.
 ------------------------
 
 Every read and write of a list bank passes the stages in the following
-table. Cycle 1 is the cycle in which the lane's request register presents the
-request.
+table. Cycle 1 is the cycle in which the lane's offer or probe register
+presents the request.
 
 ======  ===================================================================
 Cycle   Stage
 ======  ===================================================================
-1       the bank arbiter grants the request and registers address, data and
-        the winning lane; the grant is seen by the lane in the same cycle
+1       the allocator grants the request and the bank arbiter registers
+        address, data and the winning lane; the lane sees its grant in the
+        same cycle
 2       the SRAM captures the registered address at the end of the cycle
 3       the SRAM's read data is registered in the bank's output register
 4       the return crossbar takes the word to the lane, which writes it into
@@ -307,26 +308,35 @@ Cycle   Stage
 A probe step therefore takes five cycles without contention, and a stream
 word granted in cycle 1 can be loaded into a window in cycle 5.
 
-4.5 Bank arbitration
---------------------
+4.5 Bank allocation
+-------------------
 
-Each bank arbiter grants at most one access per cycle, in this order of
-priority:
+Each lane presents a stream offer for every bank from which it wants a word,
+and at most one probe. The allocator in ``tce_bank_xbar`` and the eight
+``tce_bank_arb`` instances give each bank at most one access and each lane at
+most one grant per cycle, in two steps within cycle 1.
 
-1. a probe read, with round robin among lanes,
-2. a refill write from the fill buffer,
-3. a stream read, with round robin among lanes.
+In the first step each bank arbiter proposes, in this order of priority:
 
-Each round-robin pointer moves to the lane after the winner when its class
-wins. A probe always beats a refill in the base design.
+1. a probe read, with round robin among the lanes that probe the bank,
+2. a refill write from the fill buffer, which needs no lane and is granted at
+   once,
+3. a stream read, with round robin among the lanes that offer to the bank.
+
+A lane's stream offer to the bank of its own probe is not seen in that cycle.
+In the second step each lane accepts one proposal: the probe proposal if it
+has one, otherwise the proposal from the first bank at or above its phase,
+counting modulo 8. Each lane's phase is its lane number after reset and
+increments by 1 every cycle. A bank whose proposal is not accepted stays idle
+in that cycle. A round-robin pointer moves to the lane after the winner only
+when the winner accepts. A probe proposal is always accepted, so a probe is
+never refused for another bank, and a probe always beats a refill in the base
+design.
 
 In stepping B the arbiter keeps one flag per bank that records that the
 bank's last grant went to a probe. While the flag is set and a refill is
 waiting, the refill wins over a probe. The flag is cleared by any other grant
 and by reset.
-
-Each lane presents at most one request per cycle, so it receives at most one
-grant per cycle.
 
 4.6 Lane
 --------
@@ -338,8 +348,7 @@ the model in every output in every cycle.
 4.6.1 Lane ports
 ~~~~~~~~~~~~~~~~
 
-The lane ports are listed in the following table. Parameter ``LANE_INDEX``
-(0 to 7) gives the lane's position.
+The lane ports are listed in the following table.
 
 ======================  =====  ==============================================
 Port                    Dir    Meaning
@@ -350,11 +359,14 @@ Port                    Dir    Meaning
 ``task_valid``          in     a task for this lane
 ``task_ready``          out    the lane's next-task register is empty
 ``task_data[127:0]``    in     task word
-``req_valid``           out    request register valid
-``req_probe``           out    the request is a probe
-``req_bank[2:0]``       out    bank of the request
-``req_row[7:0]``        out    row of the request
-``req_grant``           in     the request is granted in this cycle
+``offer_valid[7:0]``    out    stream offer register valid, one bit a bank
+``offer_row[63:0]``     out    row of each bank's offer, bank ``b`` in bits
+                               ``8b + 7`` to ``8b``
+``probe_valid``         out    probe register valid
+``probe_bank[2:0]``     out    bank of the probe
+``probe_row[7:0]``      out    row of the probe
+``grant[7:0]``          in     the bank granted to this lane in this cycle,
+                               one-hot or zero
 ``ret_data[127:0]``     in     return word, valid in cycle 4 of an access
 ``result_valid``        out    result register valid
 ``result_data[77:0]``   out    ``src``, ``dst`` and count
@@ -367,6 +379,8 @@ Port                    Dir    Meaning
 All outputs but ``consumed`` come from registers. A transfer on the task or
 result interface happens when valid and ready are both 1. The lane takes a
 task when ``task_ready`` is 1 and does not look at ``task_data`` otherwise.
+A grant of the bank of a valid probe is a grant of the probe; any other grant
+is a grant of that bank's stream offer.
 
 4.6.2 Lane state
 ~~~~~~~~~~~~~~~~
@@ -375,59 +389,51 @@ The lane holds a current task and a next task. Each has ``src``, ``dst``,
 ``count``, a mode (merge or galloping) and, for each list ``X`` of A and B,
 its first word ``fw[X] = start[12:2]``, its last word ``lw[X] = (start +
 length - 1)[12:2]``, its start offset and its end offset. A list ``X``
-*streams* in a task unless the task gallops and ``X`` is its long list.
+*streams* in a task unless the task gallops and ``X`` is its long list. A
+list of length 0 has no word.
 
 For each list the lane keeps a window (four IDs, a valid mask, and whether it
 holds the last word of the list), a head ``head[X]`` (the word index of the
-next word to load), and a prefetch buffer of eight slots. Slot ``b`` holds
-only a word that is stored in bank ``b``. Each slot is *empty*, *pending*
-(granted, word not yet returned) or *full*, and belongs to the current or the
-next task. A pending slot whose task has ended is *stale*.
+next word to load), and a prefetch buffer of 16 slots. Slot ``s`` holds only
+a word ``W`` with ``W[3:0] = s``, so slots ``b`` and ``b + 8`` hold words of
+bank ``b``. Each slot is *empty*, *pending* (granted, word not yet returned)
+or *full*, and belongs to the current or the next task. A pending slot whose
+task has ended is *stale*.
 
-For the current task, slot ``b`` of a streaming list ``X`` stands for word
-``Wc(b) = head[X] + ((b - head[X][2:0]) mod 8)`` and is *in range* when
-``Wc(b) <= lw[X]``. A slot that is not in range for the current task (or
-whose list does not stream in it) stands for the next task's word ``Wn(b) =
-fw[X] + ((b - fw[X][2:0]) mod 8)`` of that task, and is in range when the next
-task is valid, ``X`` streams in it, and ``Wn(b) <= lw[X]``.
+For the current task, slot ``s`` of a streaming list ``X`` stands for word
+``Wc(s) = head[X] + ((s - head[X][3:0]) mod 16)`` and is *in range* when
+``Wc(s) <= lw[X]``. A slot that is not in range for the current task (or
+whose list does not stream in it) stands for the next task's word ``Wn(s) =
+fw[X] + ((s - fw[X][3:0]) mod 16)`` of that task, and is in range when the
+next task is valid, ``X`` streams in it, and ``Wn(s) <= lw[X]``.
 
-4.6.3 Stream requests
-~~~~~~~~~~~~~~~~~~~~~
+4.6.3 Stream offers
+~~~~~~~~~~~~~~~~~~~
 
 A slot is *wanted* when it is empty, not stale, and in range for its task.
-For each bank ``b`` the lane offers at most one list: a slot of the current
-task wins over a slot of the next task; between slots of one task, the one
-closer to its head wins, counted as ``(b - head[2:0]) mod 8`` (with ``fw``
-for the next task); A wins a tie.
+Each bank ``b`` has four candidate slots: ``b`` and ``b + 8`` of A and of B.
+The best wanted candidate is chosen in this order: a slot of the current task
+before a slot of the next task; then the slot closer to its head, counted as
+``(s - head[3:0]) mod 16`` (with ``fw`` for the next task); then A before B.
 
-The lane keeps a 3-bit phase that is ``LANE_INDEX`` after reset and increments
-by 1 every cycle. At the end of each cycle the request register is loaded as
-follows, in order:
+At the end of each cycle, for each bank, the offer register takes the best
+wanted candidate of that cycle, or becomes empty if there is none. If the
+bank's offer is granted in that cycle, the granted candidate is left out of
+the choice. The wanted slots are those of the current cycle, before any update
+at its end. When an offer is granted, its slot becomes pending for its list
+and task. Its word is written into the slot at the end of cycle 4 (section
+4.4), and the slot becomes full. A word that returns to a stale slot is
+dropped, and the slot becomes empty.
 
-1. If the galloping search issues a probe in this cycle (section 4.6.5), the
-   register takes that probe.
-2. Else if the register holds a probe that is not granted in this cycle, it
-   keeps it.
-3. Else the lane picks the first bank with a wanted slot, searching upwards
-   from the phase modulo 8 and skipping the bank of the request that the
-   register presents in this cycle. The register takes a stream request for
-   that bank and the offered list's row.
-4. Else if the register holds a stream request that is not granted in this
-   cycle, it keeps it.
-5. Else the register becomes empty.
-
-The wanted slots and the phase are those of the current cycle, before any
-update at its end. When a stream request is granted, its slot becomes
-pending for its list and task. Its word is written into the slot at the end
-of cycle 4 (section 4.4), and the slot becomes full. A word that returns to a
-stale slot is dropped, and the slot becomes empty.
+The probe register takes a probe in the cycle in which the galloping search
+issues it (section 4.6.5), and keeps it until it is granted.
 
 4.6.4 Merge cycle
 ~~~~~~~~~~~~~~~~~
 
 In a cycle in which the current task merges:
 
-* A window that is empty is loaded from slot ``head[X][2:0]`` if that slot is
+* A window that is empty is loaded from slot ``head[X][3:0]`` if that slot is
   full for the current task. ``head[X]`` then increments and the slot becomes
   empty.
 * When both windows are valid, let ``LA`` and ``LB`` be their last valid IDs.
@@ -493,17 +499,24 @@ is emptied when ``result_ready`` is 1.
 4.7 Prefetch and allocation sizing
 ----------------------------------
 
-Eight slots per list let every slot stand for exactly one bank, so a lane can
-ask for a word from any bank in any cycle and words return in any order. The
-lanes' phases differ, so lanes that want many banks start their search at
-different banks and seldom meet on one. A stream word returns four cycles
-after its grant, and a list that advances in every cycle needs at most five
-words in flight, so eight slots leave three for conflicts and for the next
-task.
+Sixteen slots per list give each lane two slots of each list in every bank,
+so a lane can want words from most banks in any cycle and words return in any
+order. A lane that offers to many banks can take whichever bank proposes to
+it, so the allocator loses few cycles to two lanes meeting on one bank. A
+stream word returns four cycles after its grant, and a list that advances in
+every cycle needs about six words in flight, so 16 slots leave room for
+conflicts and for the next task's first words.
 
-The cycle model (``model/tce_cycle_model.sv``) runs eight lane models, the
-allocation of section 4.6.3 and the arbiters of section 4.5 on the workload
-of section 9.2. Its figure is given in ``runs/``.
+At eight lanes the eight banks must serve one word per lane in nearly every
+cycle, so the figure is bounded by bank conflicts. The cycle model
+(``model/tce_cycle_model.sv``) runs the lane models, the allocation of section
+4.5 and the workload of section 8.2. A first allocation, in which each lane
+offered one bank per cycle from eight slots per list, gave 2.67 IDs per
+lane-cycle at eight lanes and 3.16 at four, because 30% of offers met another
+lane on the same bank. The allocation of section 4.5 with 16 slots reaches the
+goal, and ``LANES`` is 6, which leaves the banks a quarter of their cycles for
+conflicts and refills and keeps a slice near its planned size. The figures of
+each run are given in ``runs/``.
 
 5 Top
 =====
