@@ -1,0 +1,1049 @@
+// ============================================================
+// tce_lane.sv
+// Intersection lane with merge and galloping search
+// ============================================================
+
+module tce_lane #(
+  parameter int LANE_INDEX = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   gallop_ratio,
+
+  input  logic         task_valid,
+  output logic         task_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] task_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic         req_valid,
+  output logic         req_probe,
+  output logic [2:0]   req_bank,
+  output logic [7:0]   req_row,
+  input  logic         req_grant,
+  input  logic [127:0] ret_data,
+
+  output logic         result_valid,
+  output logic [77:0]  result_data,
+  input  logic         result_ready,
+
+  output logic         busy,
+  output logic [3:0]   consumed
+);
+
+  localparam logic [1:0] SEARCH_LOAD  = 2'd0;
+  localparam logic [1:0] SEARCH_ISSUE = 2'd1;
+  localparam logic [1:0] SEARCH_WAIT  = 2'd2;
+  localparam logic [1:0] SEARCH_END   = 2'd3;
+
+  // ------------------------------------------------------------
+  // Word helpers
+  // ------------------------------------------------------------
+
+  function automatic logic [3:0] position_mask(
+    input logic       first_word,
+    input logic       last_word,
+    input logic [1:0] start_position,
+    input logic [1:0] end_position
+  );
+    for (int p = 0; p < 4; p++) begin
+      position_mask[p] = (!first_word || 2'(p) >= start_position) &&
+                         (!last_word  || 2'(p) <= end_position);
+    end
+  endfunction
+
+  function automatic logic [1:0] lowest_position(input logic [3:0] mask);
+    lowest_position = 2'd3;
+    for (int p = 2; p >= 0; p--) begin
+      if (mask[p]) begin
+        lowest_position = 2'(p);
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0] highest_position(input logic [3:0] mask);
+    highest_position = 2'd0;
+    for (int p = 1; p < 4; p++) begin
+      if (mask[p]) begin
+        highest_position = 2'(p);
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] count_positions(input logic [3:0] mask);
+    count_positions = 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Shared state
+  // ------------------------------------------------------------
+
+  logic                  next_free;
+  logic                  next_valid;
+  logic                  current_valid;
+  logic                  current_end;
+  logic                  promote;
+
+  logic [1:0][10:0]      head;
+  logic [1:0]            load;
+
+  logic [1:0][7:0]       slot_empty;
+  logic [1:0]            head_full;
+  logic [1:0][3:0][31:0] head_data;
+  logic [1:0][3:0]       head_mask;
+  logic [1:0]            head_last;
+  logic [1:0][31:0]      head_tail;
+
+  logic                  probe_issue;
+  logic [10:0]           probe_word;
+
+  logic [2:0]            flight_valid;
+  logic [2:0]            flight_probe;
+  logic [2:0]            flight_list;
+  logic [2:0][2:0]       flight_bank;
+  logic [2:0][3:0]       flight_mask;
+  logic [2:0]            flight_last;
+
+  // ------------------------------------------------------------
+  // Task intake
+  // ------------------------------------------------------------
+
+  logic                  take;
+  logic [1:0][12:0]      task_start;
+  logic [1:0][12:0]      task_length;
+  logic [1:0][12:0]      task_end_offset;
+  logic [1:0][12:0]      task_reach;
+  logic [1:0][10:0]      task_first;
+  logic [1:0][10:0]      task_last;
+  logic [1:0][10:0]      task_span;
+  logic [1:0]            task_near;
+  logic [1:0][7:0]       task_range;
+  logic [1:0][16:0]      task_scaled;
+  logic [1:0]            task_long;
+  logic                  task_no_list;
+  logic                  task_short;
+  logic                  task_gallop;
+  logic [1:0]            task_stream;
+
+  assign take = task_valid & next_free;
+
+  assign task_start[0]  = task_data[76:64];
+  assign task_length[0] = task_data[89:77];
+  assign task_start[1]  = task_data[108:96];
+  assign task_length[1] = task_data[121:109];
+
+  // The span lw - fw is taken from the start position alone, which keeps
+  // the word subtraction out of the intake path.
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      task_end_offset[x] = task_start[x] + task_length[x] - 13'd1;
+      task_reach[x]      = {11'd0, task_start[x][1:0]} + task_length[x] - 13'd1;
+      task_first[x]      = task_start[x][12:2];
+      task_last[x]       = task_end_offset[x][12:2];
+      task_span[x]       = task_reach[x][12:2];
+      task_near[x]       = task_span[x][10:3] == '0;
+      for (int b = 0; b < 8; b++) begin
+        task_range[x][b] = !task_near[x] ||
+                           (3'(b) - task_first[x][2:0]) <= task_span[x][2:0];
+      end
+    end
+  end
+
+  // Mode choice, both ratios at once
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      task_scaled[x] = task_length[x] * gallop_ratio;
+    end
+  end
+
+  assign task_long[0] = {4'd0, task_length[0]} > task_scaled[1];
+  assign task_long[1] = {4'd0, task_length[1]} > task_scaled[0];
+
+  assign task_no_list = task_length[0] == '0 || task_length[1] == '0;
+  assign task_short   = task_length[1] < task_length[0];
+
+  assign task_gallop = gallop_ratio != '0 &&
+                       (task_short ? task_long[0] : task_long[1]);
+
+  // A list of length 0 streams nothing
+  assign task_stream[0] = task_length[0] != '0 && !(task_gallop &&  task_short);
+  assign task_stream[1] = task_length[1] != '0 && !(task_gallop && !task_short);
+
+  // ------------------------------------------------------------
+  // Next task register
+  // ------------------------------------------------------------
+
+  logic                  next_clk;
+  logic [31:0]           next_src;
+  logic [31:0]           next_dst;
+  logic [1:0][10:0]      next_first;
+  logic [1:0][10:0]      next_last;
+  logic [1:0][1:0]       next_start_position;
+  logic [1:0][1:0]       next_end_position;
+  logic [1:0][10:0]      next_span;
+  logic [1:0]            next_near;
+  logic [1:0][7:0]       next_range;
+  logic                  next_gallop;
+  logic                  next_short;
+  logic [1:0]            next_stream;
+  logic                  next_no_list;
+
+  tce_clock_gate u_gate_next (
+    .clk       (clk),
+    .enable    (take | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_src     <= task_data[31:0];
+    next_dst     <= task_data[63:32];
+    next_first   <= task_first;
+    next_last    <= task_last;
+    next_span    <= task_span;
+    next_near    <= task_near;
+    next_range   <= task_range;
+    next_gallop  <= task_gallop;
+    next_short   <= task_short;
+    next_stream  <= task_stream;
+    next_no_list <= task_no_list;
+    for (int x = 0; x < 2; x++) begin
+      next_start_position[x] <= task_start[x][1:0];
+      next_end_position[x]   <= task_end_offset[x][1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_free <= 1'b1;
+    end else if (take) begin
+      next_free <= 1'b0;
+    end else if (promote) begin
+      next_free <= 1'b1;
+    end
+  end
+
+  assign next_valid = ~next_free;
+
+  // ------------------------------------------------------------
+  // Current task register
+  // ------------------------------------------------------------
+
+  logic                  current_clk;
+  logic [31:0]           current_src;
+  logic [31:0]           current_dst;
+  logic [1:0][10:0]      current_first;
+  logic [1:0][10:0]      current_last;
+  logic [1:0][1:0]       current_start_position;
+  logic [1:0][1:0]       current_end_position;
+  logic                  current_gallop;
+  logic                  current_short;
+  logic [1:0]            current_stream;
+  logic                  current_no_list;
+
+  assign promote = next_valid & (~current_valid | current_end);
+
+  tce_clock_gate u_gate_current (
+    .clk       (clk),
+    .enable    (promote | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_src            <= next_src;
+    current_dst            <= next_dst;
+    current_first          <= next_first;
+    current_last           <= next_last;
+    current_start_position <= next_start_position;
+    current_end_position   <= next_end_position;
+    current_gallop         <= next_gallop;
+    current_short          <= next_short;
+    current_stream         <= next_stream;
+    current_no_list        <= next_no_list;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+    end else begin
+      current_valid <= promote | (current_valid & ~current_end);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Heads
+  // ------------------------------------------------------------
+
+  // The remaining count is lw - head, kept beside the head so that the
+  // range of each slot needs no subtraction.
+  logic [1:0][11:0]      remaining;
+  logic [1:0]            head_at_first;
+
+  for (genvar x = 0; x < 2; x++) begin : g_head
+    logic        head_clk;
+    logic [10:0] list_head;
+    logic [11:0] list_remaining;
+    logic        list_at_first;
+
+    tce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (promote | load[x] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (promote) begin
+        list_head      <= next_first[x];
+        list_remaining <= {1'b0, next_span[x]};
+        list_at_first  <= 1'b1;
+      end else begin
+        list_head      <= list_head + 11'd1;
+        list_remaining <= list_remaining - 12'd1;
+        list_at_first  <= 1'b0;
+      end
+    end
+
+    assign head[x]          = list_head;
+    assign remaining[x]     = list_remaining;
+    assign head_at_first[x] = list_at_first;
+  end
+
+  // ------------------------------------------------------------
+  // Windows
+  // ------------------------------------------------------------
+
+  logic [1:0][3:0][31:0] window_ids;
+  logic [1:0][3:0]       window_mask;
+  logic [1:0]            window_last;
+  logic [1:0][31:0]      window_tail;
+  logic [1:0][2:0]       window_count;
+  logic [1:0]            window_valid;
+  logic [1:0]            window_drop;
+
+  for (genvar x = 0; x < 2; x++) begin : g_window
+    logic             window_clk;
+    logic [3:0][31:0] list_ids;
+    logic [3:0]       list_mask;
+    logic             list_last;
+    logic [31:0]      list_tail;
+    logic [2:0]       list_count;
+    logic             list_valid;
+
+    tce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load[x] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      list_ids   <= head_data[x];
+      list_mask  <= head_mask[x];
+      list_last  <= head_last[x];
+      list_tail  <= head_tail[x];
+      list_count <= count_positions(head_mask[x]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        list_valid <= 1'b0;
+      end else if (current_end) begin
+        list_valid <= 1'b0;
+      end else if (load[x]) begin
+        list_valid <= 1'b1;
+      end else if (window_drop[x]) begin
+        list_valid <= 1'b0;
+      end
+    end
+
+    assign window_ids[x]   = list_ids;
+    assign window_mask[x]  = list_mask;
+    assign window_last[x]  = list_last;
+    assign window_tail[x]  = list_tail;
+    assign window_count[x] = list_count;
+    assign window_valid[x] = list_valid;
+  end
+
+  // ------------------------------------------------------------
+  // Tail comparisons one cycle ahead
+  // ------------------------------------------------------------
+
+  // The flags hold the order of the two tails that the windows will hold in
+  // the next cycle, so the advance decision needs no comparator.
+  logic a_le_b;
+  logic b_le_a;
+  logic head_a_lt_window_b;
+  logic head_a_eq_window_b;
+  logic window_a_lt_head_b;
+  logic window_a_eq_head_b;
+  logic head_a_lt_head_b;
+  logic head_a_eq_head_b;
+
+  assign head_a_lt_window_b = head_tail[0] <  window_tail[1];
+  assign head_a_eq_window_b = head_tail[0] == window_tail[1];
+  assign window_a_lt_head_b = window_tail[0] <  head_tail[1];
+  assign window_a_eq_head_b = window_tail[0] == head_tail[1];
+  assign head_a_lt_head_b   = head_tail[0] <  head_tail[1];
+  assign head_a_eq_head_b   = head_tail[0] == head_tail[1];
+
+  logic order_clk;
+
+  tce_clock_gate u_gate_order (
+    .clk       (clk),
+    .enable    ((|load) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    case (load)
+      2'b01: begin
+        a_le_b <= head_a_lt_window_b | head_a_eq_window_b;
+        b_le_a <= ~head_a_lt_window_b;
+      end
+      2'b10: begin
+        a_le_b <= window_a_lt_head_b | window_a_eq_head_b;
+        b_le_a <= ~window_a_lt_head_b;
+      end
+      default: begin
+        a_le_b <= head_a_lt_head_b | head_a_eq_head_b;
+        b_le_a <= ~head_a_lt_head_b;
+      end
+    endcase
+  end
+
+  // ------------------------------------------------------------
+  // Merge decision
+  // ------------------------------------------------------------
+
+  logic                  merging;
+  logic [1:0]            advance;
+  logic [1:0]            window_ready;
+  logic                  merge_end;
+  logic                  fire;
+  logic [1:0]            merge_load;
+  logic [4:0]            match_count;
+
+  assign merging = current_valid & ~current_gallop;
+  assign advance = {b_le_a, a_le_b};
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      window_ready[x] = ~advance[x] | window_last[x] | head_full[x];
+    end
+  end
+
+  assign merge_end = |(advance & window_last);
+
+  assign fire = merging &
+                window_valid[0] &
+                window_valid[1] &
+                window_ready[0] &
+                window_ready[1] &
+                ~(merge_end & result_valid);
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      merge_load[x] = (merging & ~window_valid[x] & head_full[x]) |
+                      (fire & advance[x] & ~window_last[x]);
+    end
+  end
+
+  // Match count
+  logic [15:0]           pair_equal;
+
+  always_comb begin
+    match_count = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        pair_equal[4 * i + j] = window_mask[0][i] &
+                                window_mask[1][j] &
+                                (window_ids[0][i] == window_ids[1][j]);
+        match_count = match_count + {4'd0, pair_equal[4 * i + j]};
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Galloping search
+  // ------------------------------------------------------------
+
+  logic                  search_clk;
+  logic [1:0]            search_state;
+  logic [11:0]           search_low;
+  logic [10:0]           search_high;
+  logic [10:0]           search_mid;
+  logic [1:0]            search_position;
+  logic [31:0]           search_id;
+
+  logic                  probe_clk;
+  logic                  probe_return;
+  logic                  probe_ready;
+  logic [31:0]           probe_first_id;
+  logic [31:0]           probe_last_id;
+  logic                  probe_hit;
+  logic [3:0]            probe_mask;
+  logic                  probe_hit_d;
+
+  logic                  galloping;
+  logic                  short_list;
+  logic                  long_list;
+  logic [3:0]            short_mask;
+  logic                  short_last;
+  logic                  short_head_full;
+  logic [3:0]            further_mask;
+  logic                  further;
+  logic [1:0]            further_position;
+  logic [1:0]            head_position;
+
+  logic                  probe_below;
+  logic                  probe_above;
+  logic                  absent;
+  logic                  resolved;
+  logic                  resolve_done;
+  logic                  low_over;
+
+  logic [11:0]           issue_sum;
+  logic [11:0]           below_sum;
+  logic [11:0]           above_sum;
+
+  logic                  search_issue_first;
+  logic                  search_issue_next;
+  logic                  gallop_load;
+  logic                  gallop_end;
+  logic                  short_advance;
+
+  assign galloping       = current_valid & current_gallop;
+  assign short_list      = current_short;
+  assign long_list       = ~current_short;
+  assign short_mask      = window_mask[short_list];
+  assign short_last      = window_last[short_list];
+  assign short_head_full = head_full[short_list];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      further_mask[p] = short_mask[p] && 2'(p) > search_position;
+    end
+  end
+
+  assign further          = |further_mask;
+  assign further_position = lowest_position(further_mask);
+  assign head_position    = lowest_position(head_mask[short_list]);
+
+  // Probe compare, cycle 5
+  assign probe_below = search_id < probe_first_id;
+  assign probe_above = search_id > probe_last_id;
+
+  assign absent = (probe_below & (search_low == {1'b0, search_mid})) |
+                  (probe_above & (search_mid == search_high));
+
+  assign resolved     = ~(probe_below | probe_above) | absent;
+  assign resolve_done = probe_ready & resolved & ~further;
+  assign low_over     = search_low > {1'b0, search_high};
+
+  // Probe addresses
+  assign issue_sum = search_low + {1'b0, search_high};
+  assign below_sum = search_low + {1'b0, search_mid} - 12'd1;
+  assign above_sum = {1'b0, search_mid} + {1'b0, search_high} + 12'd1;
+
+  assign search_issue_first = galloping & (search_state == SEARCH_ISSUE) & ~low_over;
+  assign search_issue_next  = probe_ready & ~resolved;
+  assign probe_issue        = search_issue_first | search_issue_next;
+
+  always_comb begin
+    if (search_issue_first) begin
+      probe_word = 11'(issue_sum >> 1);
+    end else if (probe_below) begin
+      probe_word = 11'(below_sum >> 1);
+    end else begin
+      probe_word = 11'(above_sum >> 1);
+    end
+  end
+
+  // Short window steps
+  assign gallop_load = (galloping & (search_state == SEARCH_LOAD) & short_head_full) |
+                       (resolve_done & ~short_last & short_head_full);
+
+  assign short_advance = (resolve_done & (~short_last | ~result_valid)) |
+                         (galloping & (search_state == SEARCH_END) & ~result_valid);
+
+  assign gallop_end = galloping & ~result_valid &
+                      (((search_state == SEARCH_ISSUE) & low_over) |
+                       (search_state == SEARCH_END) |
+                       (resolve_done & short_last));
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      window_drop[x] = resolve_done & ~short_last & ~short_head_full &
+                       (short_list == 1'(x));
+    end
+  end
+
+  // Search state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_state <= SEARCH_LOAD;
+    end else if (current_end | promote) begin
+      search_state <= SEARCH_LOAD;
+    end else if (galloping) begin
+      case (search_state)
+        SEARCH_LOAD: begin
+          if (short_head_full) begin
+            search_state <= SEARCH_ISSUE;
+          end
+        end
+        SEARCH_ISSUE: begin
+          if (!low_over) begin
+            search_state <= SEARCH_WAIT;
+          end
+        end
+        SEARCH_WAIT: begin
+          if (probe_ready && resolved) begin
+            if (further || (!short_last && short_head_full)) begin
+              search_state <= SEARCH_ISSUE;
+            end else if (!short_last) begin
+              search_state <= SEARCH_LOAD;
+            end else begin
+              search_state <= SEARCH_END;
+            end
+          end
+        end
+        default: begin
+          search_state <= SEARCH_END;
+        end
+      endcase
+    end
+  end
+
+  // Search bounds, position and short ID
+  tce_clock_gate u_gate_search (
+    .clk       (clk),
+    .enable    (promote | probe_issue | probe_ready | gallop_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    if (promote) begin
+      search_low  <= {1'b0, next_first[~next_short]};
+      search_high <= next_last[~next_short];
+    end else if (probe_ready) begin
+      if (probe_above) begin
+        search_low <= {1'b0, search_mid} + 12'd1;
+      end else if (!probe_below) begin
+        search_low <= {1'b0, search_mid};
+      end
+      if (resolved) begin
+        search_high <= current_last[long_list];
+      end else if (probe_below) begin
+        search_high <= search_mid - 11'd1;
+      end
+    end
+
+    if (probe_issue) begin
+      search_mid <= probe_word;
+    end
+
+    if (gallop_load) begin
+      search_position <= head_position;
+      search_id       <= head_data[short_list][head_position];
+    end else if (probe_ready && resolved && further) begin
+      search_position <= further_position;
+      search_id       <= window_ids[short_list][further_position];
+    end
+  end
+
+  // A probe word keeps only its first and last valid IDs and the match flag,
+  // which are taken in cycle 4, so the compare in cycle 5 starts at registers.
+  assign probe_return = flight_valid[2] & flight_probe[2];
+
+  always_comb begin
+    probe_mask = position_mask(search_mid == current_first[long_list],
+                               search_mid == current_last[long_list],
+                               current_start_position[long_list],
+                               current_end_position[long_list]);
+    probe_hit_d = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      probe_hit_d = probe_hit_d | (probe_mask[p] & (ret_data[32 * p +: 32] == search_id));
+    end
+  end
+
+  tce_clock_gate u_gate_probe (
+    .clk       (clk),
+    .enable    (probe_return | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
+    probe_first_id <= ret_data[32 * lowest_position(probe_mask) +: 32];
+    probe_last_id  <= ret_data[32 * highest_position(probe_mask) +: 32];
+    probe_hit      <= probe_hit_d;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_ready <= 1'b0;
+    end else begin
+      probe_ready <= probe_return;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Task end
+  // ------------------------------------------------------------
+
+  logic empty_end;
+
+  assign empty_end   = current_valid & current_no_list & ~result_valid;
+  assign current_end = (fire & merge_end) | gallop_end | empty_end;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      load[x] = merge_load[x] | (gallop_load & (short_list == 1'(x)));
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Match counter and result
+  // ------------------------------------------------------------
+
+  logic                  count_clk;
+  logic [13:0]           count;
+  logic [4:0]            count_increment;
+  logic [13:0]           count_sum;
+  logic                  result_clk;
+
+  assign count_increment = fire ? match_count : {4'd0, probe_ready & probe_hit};
+  assign count_sum       = count + {9'd0, count_increment};
+
+  tce_clock_gate u_gate_count (
+    .clk       (clk),
+    .enable    (promote | fire | probe_ready | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (promote) begin
+      count <= '0;
+    end else begin
+      count <= count_sum;
+    end
+  end
+
+  tce_clock_gate u_gate_result (
+    .clk       (clk),
+    .enable    (current_end | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data <= {count_sum, current_dst, current_src};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else if (current_end) begin
+      result_valid <= 1'b1;
+    end else if (result_ready) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Stream offers
+  // ------------------------------------------------------------
+
+  logic [1:0]            remaining_none;
+  logic [1:0]            remaining_near;
+  logic [1:0][7:0]       range_current;
+  logic [1:0][7:0]       head_row;
+  logic [1:0][7:0]       head_row_up;
+  logic [1:0][7:0]       next_row;
+  logic [1:0][7:0]       next_row_up;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      remaining_none[x] = remaining[x][11];
+      remaining_near[x] = remaining[x][10:3] == '0;
+      head_row[x]       = head[x][10:3];
+      head_row_up[x]    = head[x][10:3] + 8'd1;
+      next_row[x]       = next_first[x][10:3];
+      next_row_up[x]    = next_first[x][10:3] + 8'd1;
+      for (int b = 0; b < 8; b++) begin
+        range_current[x][b] = current_valid &
+                              current_stream[x] &
+                              ~remaining_none[x] &
+                              (~remaining_near[x] ||
+                               (3'(b) - head[x][2:0]) <= remaining[x][2:0]);
+      end
+    end
+  end
+
+  logic [7:0]            offer_valid;
+  logic [7:0]            offer_next;
+  logic [7:0]            offer_list;
+  logic [7:0][7:0]       offer_row;
+  logic [7:0][3:0]       offer_mask;
+  logic [7:0]            offer_last;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [1:0]      want_current;
+      logic [1:0]      want_next;
+      logic [1:0][2:0] distance_current;
+      logic [1:0][2:0] distance_next;
+      logic            list;
+      logic            first_word;
+      logic            last_word;
+
+      for (int x = 0; x < 2; x++) begin
+        want_current[x]     = slot_empty[x][b] & range_current[x][b];
+        want_next[x]        = slot_empty[x][b] &
+                              ~range_current[x][b] &
+                              next_valid &
+                              next_stream[x] &
+                              next_range[x][b];
+        distance_current[x] = 3'(b) - head[x][2:0];
+        distance_next[x]    = 3'(b) - next_first[x][2:0];
+      end
+
+      offer_valid[b] = |{want_current, want_next};
+      offer_next[b]  = ~|want_current;
+
+      if (|want_current) begin
+        list = want_current[1] &
+               (~want_current[0] | (distance_current[1] < distance_current[0]));
+      end else begin
+        list = want_next[1] &
+               (~want_next[0] | (distance_next[1] < distance_next[0]));
+      end
+
+      if (offer_next[b]) begin
+        offer_row[b]  = (3'(b) < next_first[list][2:0]) ? next_row_up[list] : next_row[list];
+        first_word    = 3'(b) == next_first[list][2:0];
+        last_word     = next_near[list] & (3'(b) == next_last[list][2:0]);
+        offer_mask[b] = position_mask(first_word,
+                                      last_word,
+                                      next_start_position[list],
+                                      next_end_position[list]);
+      end else begin
+        offer_row[b]  = (3'(b) < head[list][2:0]) ? head_row_up[list] : head_row[list];
+        first_word    = head_at_first[list] & (3'(b) == head[list][2:0]);
+        last_word     = remaining_near[list] & (3'(b) == current_last[list][2:0]);
+        offer_mask[b] = position_mask(first_word,
+                                      last_word,
+                                      current_start_position[list],
+                                      current_end_position[list]);
+      end
+
+      offer_list[b] = list;
+      offer_last[b] = last_word;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Stream pick
+  // ------------------------------------------------------------
+
+  logic [2:0]            phase;
+  logic [7:0]            candidate;
+  logic [7:0][7:0]       searched_before;
+  logic [7:0]            pick_onehot;
+  logic                  pick_valid;
+  logic [2:0]            pick_bank;
+  logic                  pick_list;
+  logic                  pick_next;
+  logic [7:0]            pick_row;
+  logic [3:0]            pick_mask;
+  logic                  pick_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 3'(LANE_INDEX);
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  // Skip the bank of the request on the port, whose slot may turn pending
+  // at the end of this cycle.
+  assign candidate  = offer_valid & ~({7'd0, req_valid} << req_bank);
+  assign pick_valid = |candidate;
+
+  // Search order starts at the phase. The order matrix depends on the phase
+  // register alone, so the pick is one gate level past the candidates.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int j = 0; j < 8; j++) begin
+        searched_before[b][j] = (3'(j) - phase) < (3'(b) - phase);
+      end
+      pick_onehot[b] = candidate[b] & ~|(candidate & searched_before[b]);
+    end
+  end
+
+  always_comb begin
+    pick_bank = '0;
+    pick_list = 1'b0;
+    pick_next = 1'b0;
+    pick_row  = '0;
+    pick_mask = '0;
+    pick_last = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      pick_bank = pick_bank | ({3{pick_onehot[b]}} & 3'(b));
+      pick_list = pick_list | (pick_onehot[b] & offer_list[b]);
+      pick_next = pick_next | (pick_onehot[b] & offer_next[b]);
+      pick_row  = pick_row  | ({8{pick_onehot[b]}} & offer_row[b]);
+      pick_mask = pick_mask | ({4{pick_onehot[b]}} & offer_mask[b]);
+      pick_last = pick_last | (pick_onehot[b] & offer_last[b]);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Request register
+  // ------------------------------------------------------------
+
+  logic                  request_clk;
+  logic                  granted;
+  logic                  keep_probe;
+  logic                  request_load;
+  logic                  req_list;
+  logic                  req_next;
+  logic                  req_stale;
+  logic [3:0]            req_mask;
+  logic                  req_last;
+  logic                  base_next;
+  logic                  base_stale;
+  logic [1:0][7:0]       req_slot;
+
+  assign granted      = req_valid & req_grant;
+  assign keep_probe   = req_valid & req_probe & ~req_grant;
+  assign request_load = probe_issue | (pick_valid & ~keep_probe);
+
+  tce_clock_gate u_gate_request (
+    .clk       (clk),
+    .enable    (request_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_list <= pick_list;
+    req_mask <= pick_mask;
+    req_last <= pick_last;
+    if (probe_issue) begin
+      req_probe <= 1'b1;
+      req_bank  <= probe_word[2:0];
+      req_row   <= probe_word[10:3];
+    end else begin
+      req_probe <= 1'b0;
+      req_bank  <= pick_bank;
+      req_row   <= pick_row;
+    end
+  end
+
+  // Slot of a stream request, decoded ahead of the grant
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      for (int b = 0; b < 8; b++) begin
+        req_slot[x][b] = req_valid & ~req_probe & (req_list == 1'(x)) & (req_bank == 3'(b));
+      end
+    end
+  end
+
+  // A stream request that is kept past the end of its task turns stale, and
+  // its word is dropped on return.
+  assign base_next  = request_load ? pick_next : req_next;
+  assign base_stale = request_load ? 1'b0 : req_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+      req_next  <= 1'b0;
+      req_stale <= 1'b0;
+    end else begin
+      req_valid <= probe_issue | pick_valid | (req_valid & ~req_grant);
+      req_next  <= base_next & ~promote;
+      req_stale <= base_stale | (current_end & ~base_next);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Accesses in flight
+  // ------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], granted};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_probe <= {flight_probe[1:0], req_probe};
+    flight_list  <= {flight_list[1:0], req_list};
+    flight_bank  <= {flight_bank[1:0], req_bank};
+    flight_mask  <= {flight_mask[1:0], req_mask};
+    flight_last  <= {flight_last[1:0], req_last};
+  end
+
+  // ------------------------------------------------------------
+  // Prefetch buffers
+  // ------------------------------------------------------------
+
+  for (genvar x = 0; x < 2; x++) begin : g_buffer
+    tce_lane_buffer u_buffer (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .grant       (req_grant),
+      .grant_slot  (req_slot[x]),
+      .grant_next  (req_next),
+      .grant_stale (req_stale),
+      .write_valid (flight_valid[2] & ~flight_probe[2] & (flight_list[2] == 1'(x))),
+      .write_bank  (flight_bank[2]),
+      .write_mask  (flight_mask[2]),
+      .write_last  (flight_last[2]),
+      .write_data  (ret_data),
+      .pop         (load[x]),
+      .head_bank   (head[x][2:0]),
+      .task_end    (current_end),
+      .promote     (promote),
+      .slot_empty  (slot_empty[x]),
+      .head_full   (head_full[x]),
+      .head_data   (head_data[x]),
+      .head_mask   (head_mask[x]),
+      .head_last   (head_last[x]),
+      .head_tail   (head_tail[x])
+    );
+  end
+
+  // ------------------------------------------------------------
+  // Outputs
+  // ------------------------------------------------------------
+
+  always_comb begin
+    consumed = '0;
+    if (fire) begin
+      if (advance[0]) begin
+        consumed = consumed + {1'b0, window_count[0]};
+      end
+      if (advance[1]) begin
+        consumed = consumed + {1'b0, window_count[1]};
+      end
+    end else if (short_advance) begin
+      consumed = {1'b0, window_count[short_list]};
+    end
+  end
+
+  assign task_ready = next_free;
+  assign busy       = current_valid;
+
+endmodule
