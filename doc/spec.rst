@@ -222,21 +222,21 @@ first failing beat index in ``FILL_ERROR_BEAT``.
 
 A slice contains the units in the following table.
 
-==================  =========================================================
-Unit                Function
-==================  =========================================================
-``tce_slice_tasks`` task FIFO of 8 entries, assignment to the lowest free
-                    lane, result collection, task and result credits
-``tce_lane``        two windows, 16 comparators, match counter, advance
-                    decision, a prefetch buffer of 16 words per list, next-task
-                    lookahead, galloping search state
-``tce_bank_xbar``   allocator and request crossbar from the lanes to the
-                    eight bank arbiters, and return crossbar to the lanes
-``tce_bank_arb``    8 instances, one proposal and grant per bank per cycle
-                    among probes, refill writes and stream reads
-``tce_fill_buffer`` splits each 512-bit fill beat into four 128-bit words
-                    queued for their banks
-==================  =========================================================
+===================  ========================================================
+Unit                 Function
+===================  ========================================================
+``tce_slice_tasks``  task FIFO of 8 entries, assignment to the lowest free
+                     lane, result collection, task and result credits
+``tce_lane``         two windows, 16 comparators, match counter, advance
+                     decision, a prefetch buffer of 16 words per list,
+                     next-task lookahead, galloping search state
+``tce_bank_xbar``    allocator and request crossbar from the lanes to the
+                     eight bank arbiters, and return crossbar to the lanes
+``tce_bank_arb``     8 instances, one proposal and grant per bank per cycle
+                     among probes, refill writes and stream reads
+``tce_fill_buffer``  splits each 512-bit fill beat into four 128-bit words
+                     queued for their banks
+===================  ========================================================
 
 4.2 Slice ports
 ---------------

@@ -4,9 +4,9 @@
    Cycle model runs that set the allocation
    ============================================================
 
-==========================================
+===========================================
 Cycle model: bank allocation and lane count
-==========================================
+===========================================
 
 1 Runs
 ======
@@ -59,13 +59,13 @@ One iteration with 16 slots was chosen, because a second iteration would not
 fit the allocation into one cycle at 851 ps. Its figures with the final
 rules of the specification, section 4.5, are listed in the following table.
 
-======  ========================  =====
-LANES   Seeds 1 / 2 / 3 / 4       Mean
-======  ========================  =====
+======  =========================  =====
+LANES   Seeds 1 / 2 / 3 / 4        Mean
+======  =========================  =====
 6       3.81 / 3.82 / 3.77 / 3.82  3.81
 8       3.74 / 3.77 / 3.72 / 3.79  3.75
 4       3.82 / 3.81 / 3.79 / 3.87  3.82
-======  ========================  =====
+======  =========================  =====
 
 At six lanes 0.973 grants are made per lane-cycle and 73% of the bank cycles
 are used. ``LANES`` was set to 6: eight lanes with 16 slots would take the
