@@ -1,0 +1,105 @@
+# ============================================================
+# config.mk
+# Engine top settings for the flow
+# ============================================================
+
+PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD   ?= $(PROJECT)/build
+SCRIPTS  = $(PROJECT)/flow/scripts
+
+# ------------------------------------------------------------
+# Design
+# ------------------------------------------------------------
+
+export DESIGN_NAME           = tce_top
+export DESIGN_NICKNAME       = tce_top
+export PLATFORM              = asap7
+
+export SYNTH_NETLIST_FILES  ?= $(BUILD)/tce_top/synth/tce_top.v
+export SDC_FILE             ?= $(PROJECT)/constraints/tce_top_func.sdc
+
+# ------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------
+
+# The slice abstract and its timing views come from the slice flow.
+SLICE_VIEWS                 ?= $(BUILD)/tce_slice/views
+export TOP_SLICE_LEF        ?= $(SLICE_VIEWS)/tce_slice.lef
+export TOP_SLICE_SLOW_LIB   ?= $(SLICE_VIEWS)/tce_slice_slow.lib
+export TOP_SLICE_FAST_LIB   ?= $(SLICE_VIEWS)/tce_slice_fast.lib
+
+export ASAP7_USE_VT          = LVT RVT SLVT
+export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                               $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                               $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_SLICE_SLOW_LIB)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_SLICE_FAST_LIB)
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+export TOP_SLICE_MASTER      = tce_slice
+export TOP_COUNT_BANK        = fakeram7_2048x39
+export TOP_QUEUE_BANK        = fakeram_256x64
+
+export PRE_FLOORPLAN_TCL     = $(SCRIPTS)/top_floorplan.tcl
+export TOP_ASPECT            = 1.6
+export TOP_MARGIN            = 2.16
+export TOP_SPINE             = 70
+export TOP_CHANNEL           = 12
+export TOP_KEEPOUT           = 40
+
+export POST_FLOORPLAN_TCL    = $(SCRIPTS)/scan_swap.tcl
+
+# ------------------------------------------------------------
+# Macros, keep-out and taps
+# ------------------------------------------------------------
+
+export PRE_MACRO_PLACE_TCL   = $(SCRIPTS)/top_keepout.tcl
+export MACRO_PLACEMENT_TCL   = $(SCRIPTS)/top_macros.tcl
+export TOP_MACRO_HALO        = 2
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+
+export POST_MACRO_PLACE_TCL  = $(SCRIPTS)/top_regions.tcl
+export TOP_STAGE_WIDTH       = 40
+export TOP_SPINE_TRUNK       = u_spine_trunk.*
+export TOP_SPINE_WEST        = u_spine_west.*
+export TOP_SPINE_EAST        = u_spine_east.*
+export TOP_SPINE_ENTRY       = u_axi_channel.beat_data* u_fill.fill_beat* u_dispatch.bus_* u_count_acc.g_fifo*
+
+# ------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------
+
+export PDN_TCL               = $(SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL          = $(SCRIPTS)/top_bumps.tcl
+export TOP_BUMP_PITCH        = 40
+export TOP_BUMP_PAD          = 16
+export TOP_SUPPLY            = 0.70
+
+# ------------------------------------------------------------
+# Pins and placement
+# ------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(SCRIPTS)/top_pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5 M7
+export PLACE_PINS_ARGS       = -exclude top:* -exclude right:*
+
+export PLACE_DENSITY         = 0.45
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_spine_check.tcl
+export TOP_STAGE_SPAN        = 200
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
