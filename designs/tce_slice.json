@@ -3,6 +3,8 @@
   "files": [
     "rtl/tce_clock_gate.sv",
     "rtl/tce_sram_256x128.sv",
+    "rtl/tce_lane_offer.sv",
+    "rtl/tce_lane_buffer.sv",
     "rtl/tce_lane.sv",
     "rtl/tce_bank_arb.sv",
     "rtl/tce_bank_xbar.sv",
@@ -11,8 +13,18 @@
     "rtl/tce_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.851, "target_ns": 0.851}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tce_tb",
     "instance": "dut.u_slice0",
@@ -21,26 +33,54 @@
       "rtl/tce_reset_sync.sv",
       "rtl/tce_sram_256x64.sv",
       "rtl/tce_sram_2048x39.sv",
+      "rtl/tce_event_counter.sv",
+      "rtl/tce_ecc_encode.sv",
+      "rtl/tce_ecc_decode.sv",
       "rtl/tce_spine_stage.sv",
       "rtl/tce_apb_slave.sv",
       "rtl/tce_regs.sv",
       "rtl/tce_task_queue.sv",
       "rtl/tce_dispatch.sv",
+      "rtl/tce_axi_channel.sv",
       "rtl/tce_fill.sv",
       "rtl/tce_count_acc.sv",
       "rtl/tce_top.sv",
+      "model/tce_engine_pkg.sv",
+      "model/tce_engine_model.sv",
+      "tb/tce_tb_if.sv",
+      "tb/tce_tb_axi_memory.sv",
+      "tb/tce_tb_apb_master.sv",
+      "tb/tce_tb_task_driver.sv",
+      "tb/tce_tb_count_sink.sv",
+      "tb/tce_tb_bench.sv",
+      "tb/tce_tb_tests.sv",
       "tb/tce_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tce_lane_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tce_slice/config.mk", "sdc": ["constraints/tce_slice_func.sdc"]},
-  "goal": {"figure": "bench_merge_ids_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tce_slice/config.mk",
+    "sdc": [
+      "constraints/tce_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_merge_ids_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

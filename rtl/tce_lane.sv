@@ -3,9 +3,7 @@
 // Intersection lane with merge and galloping search
 // ============================================================
 
-module tce_lane #(
-  parameter int LANE_INDEX = 0
-) (
+module tce_lane (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -17,11 +15,12 @@ module tce_lane #(
   input  logic [127:0] task_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  output logic         req_valid,
-  output logic         req_probe,
-  output logic [2:0]   req_bank,
-  output logic [7:0]   req_row,
-  input  logic         req_grant,
+  output logic [7:0]   offer_valid,
+  output logic [63:0]  offer_row,
+  output logic         probe_valid,
+  output logic [2:0]   probe_bank,
+  output logic [7:0]   probe_row,
+  input  logic [7:0]   grant,
   input  logic [127:0] ret_data,
 
   output logic         result_valid,
@@ -83,12 +82,13 @@ module tce_lane #(
   logic                  next_valid;
   logic                  current_valid;
   logic                  current_end;
+  logic                  switch_task;
   logic                  promote;
 
   logic [1:0][10:0]      head;
   logic [1:0]            load;
 
-  logic [1:0][7:0]       slot_empty;
+  logic [1:0][15:0]      slot_empty;
   logic [1:0]            head_full;
   logic [1:0][3:0][31:0] head_data;
   logic [1:0][3:0]       head_mask;
@@ -101,9 +101,7 @@ module tce_lane #(
   logic [2:0]            flight_valid;
   logic [2:0]            flight_probe;
   logic [2:0]            flight_list;
-  logic [2:0][2:0]       flight_bank;
-  logic [2:0][3:0]       flight_mask;
-  logic [2:0]            flight_last;
+  logic [2:0][3:0]       flight_slot;
 
   // ------------------------------------------------------------
   // Task intake
@@ -117,8 +115,9 @@ module tce_lane #(
   logic [1:0][10:0]      task_first;
   logic [1:0][10:0]      task_last;
   logic [1:0][10:0]      task_span;
+  logic [1:0][7:0]       task_reach_low;
   logic [1:0]            task_near;
-  logic [1:0][7:0]       task_range;
+  logic [1:0][15:0]      task_range;
   logic [1:0][16:0]      task_scaled;
   logic [1:0]            task_long;
   logic                  task_no_list;
@@ -134,18 +133,20 @@ module tce_lane #(
   assign task_length[1] = task_data[121:109];
 
   // The span lw - fw is taken from the start position alone, which keeps
-  // the word subtraction out of the intake path.
+  // the word subtraction out of the intake path. The slot range needs only
+  // the low bits of the span, so it uses a short adder of its own.
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       task_end_offset[x] = task_start[x] + task_length[x] - 13'd1;
       task_reach[x]      = {11'd0, task_start[x][1:0]} + task_length[x] - 13'd1;
+      task_reach_low[x]  = {1'b0, task_length[x][6:0]} + {6'd0, task_start[x][1:0]} - 8'd1;
       task_first[x]      = task_start[x][12:2];
       task_last[x]       = task_end_offset[x][12:2];
       task_span[x]       = task_reach[x][12:2];
-      task_near[x]       = task_span[x][10:3] == '0;
-      for (int b = 0; b < 8; b++) begin
-        task_range[x][b] = !task_near[x] ||
-                           (3'(b) - task_first[x][2:0]) <= task_span[x][2:0];
+      task_near[x]       = task_length[x][12:7] == '0 && task_reach_low[x][7:6] == '0;
+      for (int s = 0; s < 16; s++) begin
+        task_range[x][s] = !task_near[x] ||
+                           (4'(s) - task_first[x][3:0]) <= task_reach_low[x][5:2];
       end
     end
   end
@@ -182,8 +183,7 @@ module tce_lane #(
   logic [1:0][1:0]       next_start_position;
   logic [1:0][1:0]       next_end_position;
   logic [1:0][10:0]      next_span;
-  logic [1:0]            next_near;
-  logic [1:0][7:0]       next_range;
+  logic [1:0][15:0]      next_range;
   logic                  next_gallop;
   logic                  next_short;
   logic [1:0]            next_stream;
@@ -202,7 +202,6 @@ module tce_lane #(
     next_first   <= task_first;
     next_last    <= task_last;
     next_span    <= task_span;
-    next_near    <= task_near;
     next_range   <= task_range;
     next_gallop  <= task_gallop;
     next_short   <= task_short;
@@ -242,7 +241,8 @@ module tce_lane #(
   logic [1:0]            current_stream;
   logic                  current_no_list;
 
-  assign promote = next_valid & (~current_valid | current_end);
+  assign switch_task = ~current_valid | current_end;
+  assign promote     = next_valid & switch_task;
 
   tce_clock_gate u_gate_current (
     .clk       (clk),
@@ -286,6 +286,7 @@ module tce_lane #(
     logic [10:0] list_head;
     logic [11:0] list_remaining;
     logic        list_at_first;
+    logic        list_at_last;
 
     tce_clock_gate u_gate (
       .clk       (clk),
@@ -299,16 +300,30 @@ module tce_lane #(
         list_head      <= next_first[x];
         list_remaining <= {1'b0, next_span[x]};
         list_at_first  <= 1'b1;
+        list_at_last   <= next_span[x] == '0;
       end else begin
         list_head      <= list_head + 11'd1;
         list_remaining <= list_remaining - 12'd1;
         list_at_first  <= 1'b0;
+        list_at_last   <= list_remaining == 12'd1;
       end
     end
 
     assign head[x]          = list_head;
     assign remaining[x]     = list_remaining;
     assign head_at_first[x] = list_at_first;
+    assign head_last[x]     = list_at_last;
+  end
+
+  // Head word mask and last valid ID
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      head_mask[x] = position_mask(head_at_first[x],
+                                   head_last[x],
+                                   current_start_position[x],
+                                   current_end_position[x]);
+      head_tail[x] = head_last[x] ? head_data[x][current_end_position[x]] : head_data[x][3];
+    end
   end
 
   // ------------------------------------------------------------
@@ -484,9 +499,9 @@ module tce_lane #(
   logic                  probe_ready;
   logic [31:0]           probe_first_id;
   logic [31:0]           probe_last_id;
+  logic [3:0]            probe_equal;
   logic                  probe_hit;
   logic [3:0]            probe_mask;
-  logic                  probe_hit_d;
 
   logic                  galloping;
   logic                  short_list;
@@ -656,8 +671,10 @@ module tce_lane #(
     end
   end
 
-  // A probe word keeps only its first and last valid IDs and the match flag,
-  // which are taken in cycle 4, so the compare in cycle 5 starts at registers.
+  // A probe word keeps only its first and last valid IDs and one equality
+  // flag per position, which are taken in cycle 4, so the compare in cycle 5
+  // starts at registers. The mask is applied to the flags in cycle 5, because
+  // the return word reaches every slot and arrives with little margin.
   assign probe_return = flight_valid[2] & flight_probe[2];
 
   always_comb begin
@@ -665,11 +682,9 @@ module tce_lane #(
                                search_mid == current_last[long_list],
                                current_start_position[long_list],
                                current_end_position[long_list]);
-    probe_hit_d = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      probe_hit_d = probe_hit_d | (probe_mask[p] & (ret_data[32 * p +: 32] == search_id));
-    end
   end
+
+  assign probe_hit = |(probe_equal & probe_mask);
 
   tce_clock_gate u_gate_probe (
     .clk       (clk),
@@ -681,7 +696,9 @@ module tce_lane #(
   always_ff @(posedge probe_clk) begin
     probe_first_id <= ret_data[32 * lowest_position(probe_mask) +: 32];
     probe_last_id  <= ret_data[32 * highest_position(probe_mask) +: 32];
-    probe_hit      <= probe_hit_d;
+    for (int p = 0; p < 4; p++) begin
+      probe_equal[p] <= ret_data[32 * p +: 32] == search_id;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -757,226 +774,170 @@ module tce_lane #(
   end
 
   // ------------------------------------------------------------
-  // Stream offers
+  // Slot ranges
   // ------------------------------------------------------------
 
   logic [1:0]            remaining_none;
   logic [1:0]            remaining_near;
-  logic [1:0][7:0]       range_current;
-  logic [1:0][7:0]       head_row;
-  logic [1:0][7:0]       head_row_up;
-  logic [1:0][7:0]       next_row;
-  logic [1:0][7:0]       next_row_up;
+  logic [1:0][6:0]       head_upper_up;
+  logic [1:0][6:0]       next_upper_up;
+  logic [1:0][15:0]      range_current;
+  logic [1:0][15:0]      range_next;
+  logic [1:0][15:0][3:0] distance_current;
+  logic [1:0][15:0][3:0] distance_next;
+  logic [1:0][15:0]      slot_wanted;
+  logic [1:0][15:0][3:0] slot_distance;
+  logic [1:0][15:0][7:0] slot_row;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       remaining_none[x] = remaining[x][11];
-      remaining_near[x] = remaining[x][10:3] == '0;
-      head_row[x]       = head[x][10:3];
-      head_row_up[x]    = head[x][10:3] + 8'd1;
-      next_row[x]       = next_first[x][10:3];
-      next_row_up[x]    = next_first[x][10:3] + 8'd1;
-      for (int b = 0; b < 8; b++) begin
-        range_current[x][b] = current_valid &
+      remaining_near[x] = remaining[x][10:4] == '0;
+      head_upper_up[x]  = head[x][10:4] + 7'd1;
+      next_upper_up[x]  = next_first[x][10:4] + 7'd1;
+      for (int s = 0; s < 16; s++) begin
+        distance_current[x][s] = 4'(s) - head[x][3:0];
+        distance_next[x][s]    = 4'(s) - next_first[x][3:0];
+
+        range_current[x][s] = current_valid &
                               current_stream[x] &
                               ~remaining_none[x] &
-                              (~remaining_near[x] ||
-                               (3'(b) - head[x][2:0]) <= remaining[x][2:0]);
-      end
-    end
-  end
-
-  logic [7:0]            offer_valid;
-  logic [7:0]            offer_next;
-  logic [7:0]            offer_list;
-  logic [7:0][7:0]       offer_row;
-  logic [7:0][3:0]       offer_mask;
-  logic [7:0]            offer_last;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [1:0]      want_current;
-      logic [1:0]      want_next;
-      logic [1:0][2:0] distance_current;
-      logic [1:0][2:0] distance_next;
-      logic            list;
-      logic            first_word;
-      logic            last_word;
-
-      for (int x = 0; x < 2; x++) begin
-        want_current[x]     = slot_empty[x][b] & range_current[x][b];
-        want_next[x]        = slot_empty[x][b] &
-                              ~range_current[x][b] &
+                              (~remaining_near[x] | (distance_current[x][s] <= remaining[x][3:0]));
+        range_next[x][s]    = ~range_current[x][s] &
                               next_valid &
                               next_stream[x] &
-                              next_range[x][b];
-        distance_current[x] = 3'(b) - head[x][2:0];
-        distance_next[x]    = 3'(b) - next_first[x][2:0];
+                              next_range[x][s];
+        slot_wanted[x][s]   = slot_empty[x][s] & (range_current[x][s] | range_next[x][s]);
+
+        if (range_current[x][s]) begin
+          slot_distance[x][s] = distance_current[x][s];
+          slot_row[x][s]      = {(4'(s) < head[x][3:0]) ? head_upper_up[x] : head[x][10:4],
+                                 1'(s >> 3)};
+        end else begin
+          slot_distance[x][s] = distance_next[x][s];
+          slot_row[x][s]      = {(4'(s) < next_first[x][3:0]) ? next_upper_up[x] : next_first[x][10:4],
+                                 1'(s >> 3)};
+        end
       end
-
-      offer_valid[b] = |{want_current, want_next};
-      offer_next[b]  = ~|want_current;
-
-      if (|want_current) begin
-        list = want_current[1] &
-               (~want_current[0] | (distance_current[1] < distance_current[0]));
-      end else begin
-        list = want_next[1] &
-               (~want_next[0] | (distance_next[1] < distance_next[0]));
-      end
-
-      if (offer_next[b]) begin
-        offer_row[b]  = (3'(b) < next_first[list][2:0]) ? next_row_up[list] : next_row[list];
-        first_word    = 3'(b) == next_first[list][2:0];
-        last_word     = next_near[list] & (3'(b) == next_last[list][2:0]);
-        offer_mask[b] = position_mask(first_word,
-                                      last_word,
-                                      next_start_position[list],
-                                      next_end_position[list]);
-      end else begin
-        offer_row[b]  = (3'(b) < head[list][2:0]) ? head_row_up[list] : head_row[list];
-        first_word    = head_at_first[list] & (3'(b) == head[list][2:0]);
-        last_word     = remaining_near[list] & (3'(b) == current_last[list][2:0]);
-        offer_mask[b] = position_mask(first_word,
-                                      last_word,
-                                      current_start_position[list],
-                                      current_end_position[list]);
-      end
-
-      offer_list[b] = list;
-      offer_last[b] = last_word;
     end
   end
 
   // ------------------------------------------------------------
-  // Stream pick
+  // Offer registers
   // ------------------------------------------------------------
 
-  logic [2:0]            phase;
-  logic [7:0]            candidate;
-  logic [7:0][7:0]       searched_before;
-  logic [7:0]            pick_onehot;
-  logic                  pick_valid;
-  logic [2:0]            pick_bank;
-  logic                  pick_list;
-  logic                  pick_next;
-  logic [7:0]            pick_row;
-  logic [3:0]            pick_mask;
-  logic                  pick_last;
+  logic [7:0]            probe_here;
+  logic [7:0]            offer_list;
+  logic [7:0][3:0]       slot_offered;
+  logic [7:0]            granted_stale;
+  logic [7:0]            granted_next;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= 3'(LANE_INDEX);
-    end else begin
-      phase <= phase + 3'd1;
-    end
+  for (genvar b = 0; b < 8; b++) begin : g_offer
+    tce_lane_offer u_offer (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .wanted        ({slot_wanted[1][b + 8],
+                       slot_wanted[1][b],
+                       slot_wanted[0][b + 8],
+                       slot_wanted[0][b]}),
+      .current       ({range_current[1][b + 8],
+                       range_current[1][b],
+                       range_current[0][b + 8],
+                       range_current[0][b]}),
+      .distance      ({slot_distance[1][b + 8],
+                       slot_distance[1][b],
+                       slot_distance[0][b + 8],
+                       slot_distance[0][b]}),
+      .row           ({slot_row[1][b + 8],
+                       slot_row[1][b],
+                       slot_row[0][b + 8],
+                       slot_row[0][b]}),
+      .switch_task   (switch_task),
+      .probe_here    (probe_here[b]),
+      .grant         (grant[b]),
+      .offer_valid   (offer_valid[b]),
+      .offer_row     (offer_row[8 * b +: 8]),
+      .offer_list    (offer_list[b]),
+      .slot_offered  (slot_offered[b]),
+      .granted_stale (granted_stale[b]),
+      .granted_next  (granted_next[b])
+    );
   end
 
-  // Skip the bank of the request on the port, whose slot may turn pending
-  // at the end of this cycle.
-  assign candidate  = offer_valid & ~({7'd0, req_valid} << req_bank);
-  assign pick_valid = |candidate;
+  // ------------------------------------------------------------
+  // Probe register
+  // ------------------------------------------------------------
 
-  // Search order starts at the phase. The order matrix depends on the phase
-  // register alone, so the pick is one gate level past the candidates.
+  logic                  probe_request_clk;
+  logic                  probe_granted;
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      for (int j = 0; j < 8; j++) begin
-        searched_before[b][j] = (3'(j) - phase) < (3'(b) - phase);
-      end
-      pick_onehot[b] = candidate[b] & ~|(candidate & searched_before[b]);
+      probe_here[b] = probe_valid & (probe_bank == 3'(b));
     end
   end
 
-  always_comb begin
-    pick_bank = '0;
-    pick_list = 1'b0;
-    pick_next = 1'b0;
-    pick_row  = '0;
-    pick_mask = '0;
-    pick_last = 1'b0;
-    for (int b = 0; b < 8; b++) begin
-      pick_bank = pick_bank | ({3{pick_onehot[b]}} & 3'(b));
-      pick_list = pick_list | (pick_onehot[b] & offer_list[b]);
-      pick_next = pick_next | (pick_onehot[b] & offer_next[b]);
-      pick_row  = pick_row  | ({8{pick_onehot[b]}} & offer_row[b]);
-      pick_mask = pick_mask | ({4{pick_onehot[b]}} & offer_mask[b]);
-      pick_last = pick_last | (pick_onehot[b] & offer_last[b]);
-    end
-  end
+  assign probe_granted = |(grant & probe_here);
 
-  // ------------------------------------------------------------
-  // Request register
-  // ------------------------------------------------------------
-
-  logic                  request_clk;
-  logic                  granted;
-  logic                  keep_probe;
-  logic                  request_load;
-  logic                  req_list;
-  logic                  req_next;
-  logic                  req_stale;
-  logic [3:0]            req_mask;
-  logic                  req_last;
-  logic                  base_next;
-  logic                  base_stale;
-  logic [1:0][7:0]       req_slot;
-
-  assign granted      = req_valid & req_grant;
-  assign keep_probe   = req_valid & req_probe & ~req_grant;
-  assign request_load = probe_issue | (pick_valid & ~keep_probe);
-
-  tce_clock_gate u_gate_request (
+  tce_clock_gate u_gate_probe_request (
     .clk       (clk),
-    .enable    (request_load | ~rst_n),
+    .enable    (probe_issue | ~rst_n),
     .scan_en   (scan_en),
-    .gated_clk (request_clk)
+    .gated_clk (probe_request_clk)
   );
 
-  always_ff @(posedge request_clk) begin
-    req_list <= pick_list;
-    req_mask <= pick_mask;
-    req_last <= pick_last;
-    if (probe_issue) begin
-      req_probe <= 1'b1;
-      req_bank  <= probe_word[2:0];
-      req_row   <= probe_word[10:3];
-    end else begin
-      req_probe <= 1'b0;
-      req_bank  <= pick_bank;
-      req_row   <= pick_row;
-    end
+  always_ff @(posedge probe_request_clk) begin
+    probe_bank <= probe_word[2:0];
+    probe_row  <= probe_word[10:3];
   end
-
-  // Slot of a stream request, decoded ahead of the grant
-  always_comb begin
-    for (int x = 0; x < 2; x++) begin
-      for (int b = 0; b < 8; b++) begin
-        req_slot[x][b] = req_valid & ~req_probe & (req_list == 1'(x)) & (req_bank == 3'(b));
-      end
-    end
-  end
-
-  // A stream request that is kept past the end of its task turns stale, and
-  // its word is dropped on return.
-  assign base_next  = request_load ? pick_next : req_next;
-  assign base_stale = request_load ? 1'b0 : req_stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-      req_next  <= 1'b0;
-      req_stale <= 1'b0;
+      probe_valid <= 1'b0;
     end else begin
-      req_valid <= probe_issue | pick_valid | (req_valid & ~req_grant);
-      req_next  <= base_next & ~promote;
-      req_stale <= base_stale | (current_end & ~base_next);
+      probe_valid <= probe_issue | (probe_valid & ~probe_granted);
     end
   end
 
   // ------------------------------------------------------------
   // Accesses in flight
   // ------------------------------------------------------------
+
+  // Each late term is the grant ANDed with a flag that is ready early. The
+  // list and half of a probe grant are ignored on return.
+  logic [7:0]            grantable;
+  logic [7:0]            offer_half;
+  logic                  granted;
+  logic [2:0]            grant_bank;
+  logic                  grant_list;
+  logic                  grant_half;
+  logic [1:0][15:0]      list_offered;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      grantable[b]  = offer_valid[b] | probe_here[b];
+      offer_half[b] = offer_row[8 * b];
+    end
+  end
+
+  assign granted    = |(grant & grantable);
+  assign grant_list = |(grant & offer_list);
+  assign grant_half = |(grant & offer_half);
+
+  always_comb begin
+    grant_bank = '0;
+    for (int b = 0; b < 8; b++) begin
+      grant_bank = grant_bank | ({3{grant[b]}} & 3'(b));
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      for (int s = 0; s < 16; s++) begin
+        list_offered[x][s] = slot_offered[s % 8][2 * x + s / 8];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -987,11 +948,9 @@ module tce_lane #(
   end
 
   always_ff @(posedge clk) begin
-    flight_probe <= {flight_probe[1:0], req_probe};
-    flight_list  <= {flight_list[1:0], req_list};
-    flight_bank  <= {flight_bank[1:0], req_bank};
-    flight_mask  <= {flight_mask[1:0], req_mask};
-    flight_last  <= {flight_last[1:0], req_last};
+    flight_probe <= {flight_probe[1:0], probe_granted};
+    flight_list  <= {flight_list[1:0], grant_list};
+    flight_slot  <= {flight_slot[1:0], {grant_half, grant_bank}};
   end
 
   // ------------------------------------------------------------
@@ -1000,28 +959,22 @@ module tce_lane #(
 
   for (genvar x = 0; x < 2; x++) begin : g_buffer
     tce_lane_buffer u_buffer (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .grant       (req_grant),
-      .grant_slot  (req_slot[x]),
-      .grant_next  (req_next),
-      .grant_stale (req_stale),
-      .write_valid (flight_valid[2] & ~flight_probe[2] & (flight_list[2] == 1'(x))),
-      .write_bank  (flight_bank[2]),
-      .write_mask  (flight_mask[2]),
-      .write_last  (flight_last[2]),
-      .write_data  (ret_data),
-      .pop         (load[x]),
-      .head_bank   (head[x][2:0]),
-      .task_end    (current_end),
-      .promote     (promote),
-      .slot_empty  (slot_empty[x]),
-      .head_full   (head_full[x]),
-      .head_data   (head_data[x]),
-      .head_mask   (head_mask[x]),
-      .head_last   (head_last[x]),
-      .head_tail   (head_tail[x])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .grant        (grant),
+      .slot_offered (list_offered[x]),
+      .grant_stale  (granted_stale),
+      .grant_next   (granted_next),
+      .write_valid  (flight_valid[2] & ~flight_probe[2] & (flight_list[2] == 1'(x))),
+      .write_slot   (flight_slot[2]),
+      .write_data   (ret_data),
+      .pop          (load[x]),
+      .head_slot    (head[x][3:0]),
+      .switch_task  (switch_task),
+      .slot_empty   (slot_empty[x]),
+      .head_full    (head_full[x]),
+      .head_data    (head_data[x])
     );
   end
 
