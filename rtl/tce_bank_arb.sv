@@ -1,19 +1,22 @@
 // ============================================================
 // tce_bank_arb.sv
-// List bank with its arbiter and output register
+// List bank with its proposal, grant and output register
 // ============================================================
 
 module tce_bank_arb #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
 
   input  logic [LANES-1:0]      probe_request,
+  input  logic [LANES-1:0][7:0] probe_row,
   input  logic [LANES-1:0]      stream_request,
-  input  logic [LANES-1:0][7:0] request_row,
-  output logic [LANES-1:0]      lane_grant,
+  input  logic [LANES-1:0][7:0] stream_row,
+  output logic [LANES-1:0]      probe_proposal,
+  output logic [LANES-1:0]      stream_proposal,
+  input  logic                  stream_accept,
 
   input  logic                  refill_valid,
   input  logic [7:0]            refill_row,
@@ -34,7 +37,7 @@ module tce_bank_arb #(
 
   // The first request at or above the mask wins, else the lowest request.
   // Each lane is checked against the lanes that rank above it, which the
-  // mask register alone decides, to keep the grant a few gates behind the
+  // mask register alone decides, to keep the pick a few gates behind the
   // requests.
   function automatic logic [LANES-1:0] round_robin(input logic [LANES-1:0] request,
                                                    input logic [LANES-1:0] mask);
@@ -54,7 +57,7 @@ module tce_bank_arb #(
   endfunction
 
   // ----------------------------------------------------------
-  // Arbitration
+  // Proposal
   // ----------------------------------------------------------
 
   logic [LANES-1:0] probe_mask;
@@ -63,6 +66,7 @@ module tce_bank_arb #(
   logic [LANES-1:0] stream_pick;
   logic             probe_win;
   logic             refill_win;
+  logic             stream_turn;
   logic             stream_win;
   logic [7:0]       grant_row;
   logic             probe_clk;
@@ -73,23 +77,33 @@ module tce_bank_arb #(
   assign stream_pick = round_robin(stream_request, stream_mask);
 
   // Class order
-  assign probe_win  = |probe_request;
-  assign refill_win = refill_valid & ~probe_win;
-  assign stream_win = |stream_request & ~probe_win & ~refill_win;
+  assign probe_win   = |probe_request;
+  assign refill_win  = refill_valid & ~probe_win;
+  assign stream_turn = |stream_request & ~probe_win & ~refill_win;
 
-  // Grants
-  assign lane_grant   = (probe_pick & {LANES{probe_win}}) | (stream_pick & {LANES{stream_win}});
-  assign refill_grant = refill_win;
+  // Proposals to the lanes
+  assign probe_proposal  = probe_pick & {LANES{probe_win}};
+  assign stream_proposal = stream_pick & {LANES{stream_turn}};
+  assign refill_grant    = refill_win;
 
-  // Granted row
+  // A probe is always accepted, and a stream proposal only when its lane
+  // takes no other bank.
+  assign stream_win = stream_turn & stream_accept;
+
+  // The row follows the proposal, because the access itself is enabled
+  // by the grant.
   always_comb begin
     grant_row = refill_row & {8{refill_win}};
     for (int lane = 0; lane < LANES; lane++) begin
-      grant_row = grant_row | (request_row[lane] & {8{lane_grant[lane]}});
+      grant_row = grant_row | (probe_row[lane] & {8{probe_proposal[lane]}});
+      grant_row = grant_row | (stream_row[lane] & {8{stream_proposal[lane]}});
     end
   end
 
+  // ----------------------------------------------------------
   // Round-robin masks
+  // ----------------------------------------------------------
+
   tce_clock_gate u_probe_gate (
     .clk       (clk),
     .enable    (probe_win | ~rst_n),
@@ -105,9 +119,11 @@ module tce_bank_arb #(
     end
   end
 
+  // The gate opens on the proposal and the grant selects the new mask,
+  // because the grant comes too late for the gate's enable.
   tce_clock_gate u_stream_gate (
     .clk       (clk),
-    .enable    (stream_win | ~rst_n),
+    .enable    (stream_turn | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (stream_clk)
   );
@@ -115,7 +131,7 @@ module tce_bank_arb #(
   always_ff @(posedge stream_clk) begin
     if (!rst_n) begin
       stream_mask <= '1;
-    end else begin
+    end else if (stream_win) begin
       stream_mask <= prefix_below(stream_pick);
     end
   end
@@ -130,31 +146,35 @@ module tce_bank_arb #(
   logic [127:0]     sram_write_data;
   logic [127:0]     sram_read_data;
   logic [LANES-1:0] sram_lane;
+  logic             sram_read;
   logic [LANES-1:0] data_lane;
   logic [LANES-1:0] return_lane;
   logic [127:0]     return_data;
   logic             write_clk;
   logic             return_clk;
 
-  // Grant registers and lane pipeline
+  // Access and lane registers
+  assign sram_read = sram_ce & ~sram_we;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_ce     <= 1'b0;
       sram_we     <= 1'b0;
-      sram_lane   <= '0;
       data_lane   <= '0;
       return_lane <= '0;
     end else begin
-      sram_ce     <= probe_win | refill_valid | |stream_request;
+      sram_ce     <= probe_win | refill_win | stream_win;
       sram_we     <= refill_win;
-      sram_lane   <= lane_grant;
-      data_lane   <= sram_lane;
+      data_lane   <= sram_lane & {LANES{sram_read}};
       return_lane <= data_lane;
     end
   end
 
+  // The proposed lane is registered without the grant, and the grant
+  // qualifies it a cycle later through sram_read.
   always_ff @(posedge clk) begin
     sram_address <= grant_row;
+    sram_lane    <= probe_proposal | stream_proposal;
   end
 
   // Refill write data

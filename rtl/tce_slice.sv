@@ -4,7 +4,7 @@
 // ============================================================
 
 module tce_slice #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -144,17 +144,16 @@ module tce_slice #(
   // Lanes
   // ----------------------------------------------------------
 
-  logic [LANES-1:0]        lane_req_valid;
-  logic [LANES-1:0]        lane_req_probe;
-  logic [LANES-1:0][2:0]   lane_req_bank;
-  logic [LANES-1:0][7:0]   lane_req_row;
-  logic [LANES-1:0]        lane_req_grant;
+  logic [LANES-1:0][7:0]   lane_offer_valid;
+  logic [LANES-1:0][63:0]  lane_offer_row;
+  logic [LANES-1:0]        lane_probe_valid;
+  logic [LANES-1:0][2:0]   lane_probe_bank;
+  logic [LANES-1:0][7:0]   lane_probe_row;
+  logic [LANES-1:0][7:0]   lane_grant;
   logic [LANES-1:0][127:0] lane_ret_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    tce_lane #(
-      .LANE_INDEX (lane)
-    ) u_lane (
+    tce_lane u_lane (
       .clk          (clk),
       .rst_n        (slice_rst_n),
       .scan_en      (scan_en),
@@ -162,11 +161,12 @@ module tce_slice #(
       .task_valid   (lane_task_valid[lane]),
       .task_ready   (lane_task_ready[lane]),
       .task_data    (lane_task_data),
-      .req_valid    (lane_req_valid[lane]),
-      .req_probe    (lane_req_probe[lane]),
-      .req_bank     (lane_req_bank[lane]),
-      .req_row      (lane_req_row[lane]),
-      .req_grant    (lane_req_grant[lane]),
+      .offer_valid  (lane_offer_valid[lane]),
+      .offer_row    (lane_offer_row[lane]),
+      .probe_valid  (lane_probe_valid[lane]),
+      .probe_bank   (lane_probe_bank[lane]),
+      .probe_row    (lane_probe_row[lane]),
+      .grant        (lane_grant[lane]),
       .ret_data     (lane_ret_data[lane]),
       .result_valid (lane_result_valid[lane]),
       .result_data  (lane_result_data[lane]),
@@ -177,29 +177,45 @@ module tce_slice #(
   end
 
   // ----------------------------------------------------------
-  // Bank crossbar
+  // Bank allocator and crossbars
   // ----------------------------------------------------------
 
-  logic [BANKS-1:0][LANES-1:0] bank_probe_request;
-  logic [BANKS-1:0][LANES-1:0] bank_stream_request;
-  logic [BANKS-1:0][LANES-1:0] bank_lane_grant;
-  logic [BANKS-1:0][127:0]     bank_read_data;
-  logic [BANKS-1:0][LANES-1:0] bank_read_lane;
+  logic [BANKS-1:0][LANES-1:0]      bank_probe_request;
+  logic [BANKS-1:0][LANES-1:0]      bank_stream_request;
+  logic [BANKS-1:0][LANES-1:0]      bank_probe_proposal;
+  logic [BANKS-1:0][LANES-1:0]      bank_stream_proposal;
+  logic [BANKS-1:0]                 bank_stream_accept;
+  logic [BANKS-1:0][LANES-1:0][7:0] bank_stream_row;
+  logic [BANKS-1:0][127:0]          bank_read_data;
+  logic [BANKS-1:0][LANES-1:0]      bank_read_lane;
 
   tce_bank_xbar #(
     .LANES (LANES)
   ) u_bank_xbar (
-    .req_valid      (lane_req_valid),
-    .req_probe      (lane_req_probe),
-    .req_bank       (lane_req_bank),
-    .req_grant      (lane_req_grant),
-    .ret_data       (lane_ret_data),
-    .probe_request  (bank_probe_request),
-    .stream_request (bank_stream_request),
-    .lane_grant     (bank_lane_grant),
-    .read_data      (bank_read_data),
-    .read_lane      (bank_read_lane)
+    .clk             (clk),
+    .rst_n           (slice_rst_n),
+    .offer_valid     (lane_offer_valid),
+    .probe_valid     (lane_probe_valid),
+    .probe_bank      (lane_probe_bank),
+    .grant           (lane_grant),
+    .ret_data        (lane_ret_data),
+    .probe_request   (bank_probe_request),
+    .stream_request  (bank_stream_request),
+    .probe_proposal  (bank_probe_proposal),
+    .stream_proposal (bank_stream_proposal),
+    .stream_accept   (bank_stream_accept),
+    .read_data       (bank_read_data),
+    .read_lane       (bank_read_lane)
   );
+
+  // Offer rows by bank
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_stream_row[bank][lane] = lane_offer_row[lane][8*bank +: 8];
+      end
+    end
+  end
 
   // ----------------------------------------------------------
   // List banks and fill buffer
@@ -214,19 +230,22 @@ module tce_slice #(
     tce_bank_arb #(
       .LANES (LANES)
     ) u_bank_arb (
-      .clk            (clk),
-      .rst_n          (slice_rst_n),
-      .scan_en        (scan_en),
-      .probe_request  (bank_probe_request[bank]),
-      .stream_request (bank_stream_request[bank]),
-      .request_row    (lane_req_row),
-      .lane_grant     (bank_lane_grant[bank]),
-      .refill_valid   (refill_valid[bank]),
-      .refill_row     (refill_row[bank]),
-      .refill_data    (refill_data[bank]),
-      .refill_grant   (refill_grant[bank]),
-      .read_data      (bank_read_data[bank]),
-      .read_lane      (bank_read_lane[bank])
+      .clk             (clk),
+      .rst_n           (slice_rst_n),
+      .scan_en         (scan_en),
+      .probe_request   (bank_probe_request[bank]),
+      .probe_row       (lane_probe_row),
+      .stream_request  (bank_stream_request[bank]),
+      .stream_row      (bank_stream_row[bank]),
+      .probe_proposal  (bank_probe_proposal[bank]),
+      .stream_proposal (bank_stream_proposal[bank]),
+      .stream_accept   (bank_stream_accept[bank]),
+      .refill_valid    (refill_valid[bank]),
+      .refill_row      (refill_row[bank]),
+      .refill_data     (refill_data[bank]),
+      .refill_grant    (refill_grant[bank]),
+      .read_data       (bank_read_data[bank]),
+      .read_lane       (bank_read_lane[bank])
     );
   end
 
