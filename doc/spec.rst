@@ -30,7 +30,7 @@ Item                                    Value
 ======================================  =====================================
 Core clock ``clk``                      1.175 GHz (851 ps), 10 ns in ``shift``
 APB clock ``pclk``                      100 MHz, asynchronous to ``clk``
-Slices                                  4, each with ``LANES`` lanes (6)
+Slices                                  4, each with ``LANES`` lanes (4)
 List store                              8,192 IDs of 32 bits per slice
 Count store                             8,192 vertices of 32 bits plus SEC-DED
 Task queue                              256 tasks of 128 bits
@@ -514,8 +514,10 @@ cycle, so the figure is bounded by bank conflicts. The cycle model
 offered one bank per cycle from eight slots per list, gave 2.67 IDs per
 lane-cycle at eight lanes and 3.16 at four, because 30% of offers met another
 lane on the same bank. The allocation of section 4.5 with 16 slots reaches the
-goal, and ``LANES`` is 6, which leaves the banks a quarter of their cycles for
-conflicts and refills and keeps a slice near its planned size. The figures of
+goal at four, six and eight lanes. ``LANES`` is 4, because with 16 slots a
+lane takes about 14,600 cells, and four lanes bring the slice to 75,300 cells
+at the first synthesis, nearest the planned 74,000 cells and 12,200 um2 of
+standard cells. Five lanes give 90,400 cells and six 108,900. The figures of
 each run are given in ``runs/``.
 
 5 Top

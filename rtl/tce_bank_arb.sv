@@ -4,7 +4,7 @@
 // ============================================================
 
 module tce_bank_arb #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -4,7 +4,7 @@
 // ============================================================
 
 module tce_bank_xbar #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

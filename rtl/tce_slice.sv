@@ -4,7 +4,7 @@
 // ============================================================
 
 module tce_slice #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -68,9 +68,22 @@ LANES   Seeds 1 / 2 / 3 / 4        Mean
 ======  =========================  =====
 
 At six lanes 0.973 grants are made per lane-cycle and 73% of the bank cycles
-are used. ``LANES`` was set to 6: eight lanes with 16 slots would take the
-slice to about 106,000 cells, near the limit at which sign-off fits this
-machine, for 0.06 more IDs per lane-cycle.
+are used. The figure barely moves with the lane count, so the count was set
+by size. With 16 slots a lane synthesizes to about 14,600 cells, and the
+slice's first synthesis gives the counts in the following table.
+
+======  ========  =================  ============
+LANES   Cells     Area (um2, macros  SLVT share
+                  included)
+======  ========  =================  ============
+4       75,329    24,072             14.4%
+5       90,354    26,760             15.9%
+6       108,875   (not recorded)     (not recorded)
+======  ========  =================  ============
+
+``LANES`` was set to 4, nearest the planned 74,000 cells. The six-lane count
+comes from a hierarchical trial synthesis; the others from the project's
+synthesis script.
 
 4 Not covered
 =============
