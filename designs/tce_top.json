@@ -79,7 +79,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "tce_slice"
   ],
   "platform": "asap7",
   "flow": {
