@@ -1,0 +1,115 @@
+# ============================================================
+# tools.mk
+# Rules that run gatesyn, laypnr and eqcheck
+# ============================================================
+
+PROJECT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD     ?= $(PROJECT)/build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+GATESYN   ?= gatesyn
+LAYPNR    ?= $(shell command -v laypnr)
+EQCHECK   ?= eqcheck
+THREADS   ?= 4
+LANES     ?=
+
+RTL_FILES  = $(wildcard $(PROJECT)/rtl/*.sv)
+comma      = ,
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+SLICE_SYNTH = $(BUILD)/tce_slice/synth/tce_slice.v
+TOP_SYNTH   = $(BUILD)/tce_top/synth/tce_top.v
+
+$(SLICE_SYNTH): $(RTL_FILES) $(wildcard $(PROJECT)/constraints/tce_slice_*.sdc) \
+                $(PROJECT)/designs/tce_slice.json $(PROJECT)/tools/synth.tcl
+	mkdir -p $(dir $@)
+	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_slice $(dir $@) $(if $(LANES),LANES=$(LANES)) \
+	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+	cat $(dir $@)tce_slice.flavours
+
+$(TOP_SYNTH): $(RTL_FILES) $(wildcard $(PROJECT)/constraints/tce_top_*.sdc) \
+              $(PROJECT)/designs/tce_top.json $(PROJECT)/tools/synth.tcl
+	mkdir -p $(dir $@)
+	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_top $(dir $@) \
+	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+	cat $(dir $@)tce_top.flavours
+
+.PHONY: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)
+synth-top:   $(TOP_SYNTH)
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+
+# The flow takes each level's netlist as its synthesis result, so make is told
+# that the copied netlist and constraints are up to date. The platform's own
+# list of barred cells is replaced, because it bars the scan flops and clock
+# gates that the design instantiates.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# Arguments: variable prefix, design, netlist, rule prefix
+define layout_rules
+$(1)_FLOW          = $$(BUILD)/$(2)/flow
+$(1)_RESULTS       = $$($(1)_FLOW)/results/asap7/$(2)/base
+$(1)_FLOORPLAN_DEF = $$(BUILD)/$(2)/floorplan/$(2).def
+$(1)_PLACED_DEF    = $$(BUILD)/$(2)/place/$(2).def
+
+$(1)_LAYOUT = $$(MAKE) -C $$(PROJECT) -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(PROJECT)/flow/$(2)/config.mk \
+  PROJECT=$$(PROJECT) BUILD=$$(BUILD) WORK_HOME=$$($(1)_FLOW) \
+  OPENROAD_EXE=$$(LAYPNR) NUM_CORES=$$(THREADS) \
+  DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
+  -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/1_2_yosys.v: $(3) $$(PROJECT)/constraints/$(2)_flow.sdc
+	mkdir -p $$(dir $$@)
+	cp $(3) $$@
+	cp $$(PROJECT)/constraints/$(2)_flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+
+.PHONY: $(4)-floorplan $(4)-place
+$(4)-floorplan: $$($(1)_RESULTS)/1_2_yosys.v
+	$$($(1)_LAYOUT) floorplan
+	mkdir -p $$(dir $$($(1)_FLOORPLAN_DEF))
+	LAYOUT_DB=$$($(1)_RESULTS)/2_floorplan.odb LAYOUT_DEF=$$($(1)_FLOORPLAN_DEF) \
+	  $$(LAYPNR) -exit $$(PROJECT)/flow/scripts/write_layout_def.tcl
+
+$(4)-place: $(4)-floorplan
+	$$($(1)_LAYOUT) place
+	mkdir -p $$(dir $$($(1)_PLACED_DEF))
+	LAYOUT_DB=$$($(1)_RESULTS)/3_place.odb LAYOUT_DEF=$$($(1)_PLACED_DEF) \
+	  $$(LAYPNR) -exit $$(PROJECT)/flow/scripts/write_layout_def.tcl
+endef
+
+$(eval $(call layout_rules,SLICE,tce_slice,$(SLICE_SYNTH),slice))
+$(eval $(call layout_rules,TOP,tce_top,$(TOP_SYNTH),top))
+
+# ------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder,
+# so the job runs in the real build folder with its inputs one level down.
+SLICE_PROOF     = $(realpath $(BUILD))/tce_slice/proof
+PROOF_LIBRARIES = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+SLICE_SOURCES   = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' \
+                    < $(PROJECT)/designs/tce_slice.json)
+
+.PHONY: eqcheck-slice
+eqcheck-slice: $(SLICE_SYNTH)
+	rm -rf $(SLICE_PROOF) && mkdir -p $(SLICE_PROOF)/in
+	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-G LANES=$(LANES)) \
+	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) \
+	  -o $(SLICE_PROOF)/in/reference.v $(SLICE_SOURCES)
+	cp $(SLICE_SYNTH) $(SLICE_PROOF)/in/netlist.v
+	cp -r $(dir $(SLICE_SYNTH))stages $(SLICE_PROOF)/in/stages
+	sed -e "s|@LIBRARIES@|$(subst $() ,$(comma) ,$(foreach library,$(PROOF_LIBRARIES),'$(library)'))|" \
+	  $(PROJECT)/tools/eqcheck_slice.yaml > $(SLICE_PROOF)/job.yaml
+	cd $(SLICE_PROOF) && $(EQCHECK) --config job.yaml
+
