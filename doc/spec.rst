@@ -251,7 +251,6 @@ Port                    Dir    Meaning
 ``rst_n``               in     core reset from the top's reset pipeline,
                                synchronous, active low
 ``scan_en``             in     scan shift enable, test enable of clock gates
-``test_mode``           in     test mode
 ``scan_in[7:0]``        in     scan chain inputs
 ``scan_out[7:0]``       out    scan chain outputs
 ``gallop_ratio[3:0]``   in     ``GALLOP_RATIO``, static while tasks run

@@ -9,10 +9,8 @@ module tce_slice #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  // Scan chains are stitched after synthesis, and the slice has no
-  // reset synchronizer for test_mode to bypass.
+  // Scan chains are stitched after synthesis
   // verilator lint_off UNUSEDSIGNAL
-  input  logic         test_mode,
   input  logic [7:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]   scan_out,

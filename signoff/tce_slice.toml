@@ -24,6 +24,19 @@ name = "shift"
 sdc  = ["constraints/tce_slice_shift.sdc"]
 
 # ------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------
+
+# Each slice input meets a register at the pin and each output leaves one, so
+# the top's spine registers beside the pins need a fifth of the period
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 20]
+output_pct = [0, 20]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# ------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------
 
