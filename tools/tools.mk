@@ -113,3 +113,6 @@ eqcheck-slice: $(SLICE_SYNTH)
 	  $(PROJECT)/tools/eqcheck_slice.yaml > $(SLICE_PROOF)/job.yaml
 	cd $(SLICE_PROOF) && $(EQCHECK) --config job.yaml
 
+
+# Top rules beyond the layout macro
+-include $(PROJECT)/tools/top.mk
