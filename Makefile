@@ -1,0 +1,89 @@
+# ============================================================
+# Makefile
+# Build, check and sign off both levels of the engine
+# ============================================================
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD   ?= $(PROJECT)/build
+JOBS    ?= 4
+
+include $(PROJECT)/tools/tools.mk
+
+SIGNOFF := signoff run
+CHECK   := openroad -no_splash -exit
+
+.PHONY: help ci bench lane-bench cycle-model xprop mutants \
+        early-slice early-top check-floorplan check-floorplan-faults signoff
+
+help:
+	@echo "make ci               the checks that CI runs"
+	@echo "make bench            sign-off lock, design and bench at each level"
+	@echo "make lane-bench       lane RTL against the lane model, cycle by cycle"
+	@echo "make cycle-model      merge throughput of the allocation"
+	@echo "make xprop            four-state reset check of the top"
+	@echo "make slice-place      slice synthesis, floorplan and placement"
+	@echo "make top-place        top synthesis, floorplan and placement"
+	@echo "make early-slice      sign-off early checks on the placed slice"
+	@echo "make early-top        sign-off early checks on the placed top"
+	@echo "make check-floorplan  floorplan and scan targets of the placed levels"
+	@echo "make signoff          every level from a clean checkout to sign-off"
+
+# ------------------------------------------------------------
+# Function
+# ------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) signoff/tce_slice.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/tce_slice.bench
+	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/tce_top.bench
+
+lane-bench:
+	bash scripts/run_lane_bench.sh
+
+cycle-model:
+	bash scripts/run_lane_bench.sh --cycle-model --lanes 4
+
+xprop:
+	bash scripts/check_xprop.sh
+
+mutants:
+	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS) --only mutants --out $(BUILD)/signoff/tce_top.mutants
+
+# ------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------
+
+early-slice: slice-place
+	$(SIGNOFF) signoff/tce_slice.toml -j $(JOBS) --early $(SLICE_PLACED_DEF) --out $(BUILD)/signoff/tce_slice.early
+
+early-top: top-place
+	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS) --early $(TOP_PLACED_DEF) --out $(BUILD)/signoff/tce_top.early
+
+SLICE_LEF ?= $(BUILD)/tce_slice/views/tce_slice.lef
+
+check-floorplan:
+	CHECK_CONFIG=flow/tce_slice/config.mk CHECK_STAGE=place CHECK_DEF=$(SLICE_PLACED_DEF) \
+	  $(CHECK) scripts/check_floorplan.tcl
+	CHECK_CONFIG=flow/tce_top/config.mk CHECK_STAGE=place CHECK_DEF=$(TOP_PLACED_DEF) \
+	  CHECK_SLICE_LEF=$(SLICE_LEF) $(CHECK) scripts/check_floorplan_top.tcl
+
+# Each check must refuse its kept bad input
+check-floorplan-faults:
+	! CHECK_CONFIG=tests/cases/check_floorplan/top_layer_m7.mk CHECK_STAGE=place CHECK_DEF=$(SLICE_PLACED_DEF) \
+	  $(CHECK) scripts/check_floorplan.tcl
+	! CHECK_CONFIG=tests/cases/check_floorplan/top_layer_m6.mk CHECK_STAGE=place CHECK_DEF=$(TOP_PLACED_DEF) \
+	  CHECK_SLICE_LEF=$(SLICE_LEF) $(CHECK) scripts/check_floorplan_top.tcl
+
+# ------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+# ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) signoff/tce_slice.toml -j $(JOBS)
+	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS)
