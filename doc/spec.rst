@@ -681,6 +681,38 @@ their test enable. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case
 analysis, and in ``func`` both are 0. ``test_mode`` makes each reset
 synchronizer pass its reset pin through.
 
+7.4 Timing budgets
+------------------
+
+The top's port budgets are listed in the following table. Each counts from
+the mean clock arrival at the port registers.
+
+==================================  =========  =========  ==================
+Ports                               Input      Output     Load
+==================================  =========  =========  ==================
+``axi_*``                           340 ps     340 ps     5 fF
+``task_*``, ``count_*``             425 ps     425 ps     10 fF
+``apb_*``                           5 ns       5 ns       10 fF
+==================================  =========  =========  ==================
+
+Every port is driven by a BUFx2_ASAP7_75t_R. The top registers every port
+input and output, with only the reset AND of section 7.2 between a handshake
+register and its port.
+
+Every slice input meets a register at the pin and every slice output leaves
+one, so each slice port is given 20% of the ``clk`` period outside the slice
+(170 ps in ``func``, 2 ns in ``shift``), counted from the slice's mean clock
+arrival. That covers about 85 ps of clock-to-output of the spine register
+beside the pins, 40 ps of wire, and 40 ps of clock tree difference between
+the levels. The top's tree is balanced to the slice's insertion delay.
+
+The paths from each reset pin through its synchronizer's clear to the
+handshake outputs are bounded by a maximum delay of one period of the port's
+clock, so a port stops accepting within one cycle of its reset. The request,
+acknowledge and core-ready signals between ``pclk`` and ``clk`` pass
+two-flop synchronizers, and each crossing is bounded by a maximum delay of
+one ``clk`` period.
+
 8 Verification
 ==============
 
