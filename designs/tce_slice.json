@@ -60,7 +60,11 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=counts",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_both +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

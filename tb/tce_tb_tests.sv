@@ -1,0 +1,1173 @@
+// ============================================================
+// tce_tb_tests.sv
+// Test sequences of the top-level testbench
+// ============================================================
+
+package tce_tb_tests_pkg;
+
+  import tce_engine_pkg::*;
+  import tce_tb_bench_pkg::*;
+
+  class tce_tb_tests extends tce_tb_bench;
+
+    function new(virtual tce_tb_if bus, input string name, input int run_seed, input int period_ps,
+                 input int pclk_offset);
+      super.new(bus, name, run_seed, period_ps, pclk_offset);
+    endfunction
+
+    // ----------------------------------------------------------
+    // Shared steps
+    // ----------------------------------------------------------
+
+    function void arithmetic_list(ref logic [31:0] list [$], input int count, input logic [31:0] first,
+                                  input int step);
+      list.delete();
+      for (int index = 0; index < count; index++) begin
+        list.push_back(first + 32'(index * step));
+      end
+    endfunction
+
+    // Short list against a long one: members, gaps, and IDs beyond both ends
+    function void short_list(ref logic [31:0] long_ids [$], input int count, input int mode,
+                             ref logic [31:0] list [$]);
+      logic [31:0] candidates [$];
+      candidates.delete();
+      case (mode)
+        0: begin
+          candidates.push_back(long_ids[0] - 1);
+          for (int index = 0; index < count; index++) begin
+            candidates.push_back(long_ids[$urandom_range(0, long_ids.size() - 1)] + 32'($urandom_range(0, 1)));
+          end
+          candidates.push_back(long_ids[long_ids.size() - 1] + 5);
+        end
+        1: begin
+          for (int index = 0; index < count; index++) begin
+            candidates.push_back(long_ids[long_ids.size() - 1] + 100 + 32'(index) * 3);
+          end
+        end
+        2: begin
+          candidates.push_back(long_ids[0]);
+          candidates.push_back(long_ids[long_ids.size() - 1]);
+        end
+        default: begin
+          for (int index = 0; index < count; index++) begin
+            candidates.push_back(long_ids[$urandom_range(0, long_ids.size() - 1)]);
+          end
+        end
+      endcase
+      candidates.sort();
+      list.delete();
+      foreach (candidates[index]) begin
+        if (list.size() == 0 || candidates[index] != list[list.size() - 1]) begin
+          list.push_back(candidates[index]);
+        end
+      end
+    endfunction
+
+    function logic [127:0] range_task(input int slice, input int start_a, input int length_a, input int start_b,
+                                      input int length_b);
+      return make_task(take_vertex(), take_vertex(), make_descriptor(start_a, length_a, slice),
+                       make_descriptor(start_b, length_b, slice));
+    endfunction
+
+    task check_fill_ctrl(input bit reject, input bit error);
+      logic [31:0] data;
+      reg_read(REG_FILL_CTRL, data);
+      if (data[3] != reject || data[2] != error) begin
+        fail($sformatf("FILL_CTRL 0x%08h, expected REJECT %0b ERROR %0b", data, reject, error));
+      end
+    endtask
+
+    // STATUS.INIT soon after a reset
+    task check_init();
+      logic [31:0] status;
+      read_status(status);
+      if (!status[0]) begin
+        fail($sformatf("STATUS 0x%08h soon after a core reset, expected INIT", status));
+      end
+    endtask
+
+    // STATUS.INIT soon after a reset, then the end of the sweep
+    task check_sweep();
+      check_init();
+      wait_init();
+    endtask
+
+    // ----------------------------------------------------------
+    // Run: workload, then lists, fills, galloping and task checks
+    // ----------------------------------------------------------
+
+    task test_workload();
+      logic [31:0] ids;
+      logic [31:0] cycles;
+      real         figure;
+      int          list_a;
+      int          list_b;
+      int          slice;
+      realtime     start_time;
+
+      power_on_reset();
+      start_checks();
+      start_engine();
+
+      // Resident lists of 256 IDs from a pool of 1,024: 32 in slice 0, a fill of exactly 512 beats
+      for (slice = 0; slice < SLICES; slice++) begin
+        stage_filler(slice);
+        stage_pool_lists(slice, 0, (slice == 0) ? 32 : 16, 256, 1024, 32'(slice) << 24);
+        fill(slice, 0, (slice == 0) ? SLICE_BEATS : 256, image_address(slice, 0));
+      end
+      wait_init();
+      note("lists loaded");
+
+      // Sustained merge load with the queue kept full
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_PERF_CLEAR);
+      check_register(REG_PERF_TASKS);
+      task_driver.valid_percent = 100;
+      next_vertex               = 0;
+      start_time                = $realtime;
+      for (int number = 0; number < workload_tasks; number++) begin
+        slice  = number % SLICES;
+        list_a = $urandom_range(0, 15);
+        list_b = (list_a + $urandom_range(1, 15)) % 16;
+        task_driver.push(list_task(slice, list_a, list_b, take_vertex(), take_vertex()));
+      end
+      wait_tasks_done();
+      $display("FIGURE workload_start_ns %0d", longint'(start_time / 1ns));
+      $display("FIGURE workload_stop_ns %0d", longint'($realtime / 1ns));
+
+      // Throughput over the cycles in which every lane holds a task
+      reg_peek(REG_PERF_IDS, ids);
+      reg_peek(REG_PERF_CYCLES, cycles);
+      if (cycles == 0) begin
+        fail("PERF_CYCLES is 0: no cycle had every lane busy");
+        figure = 0.0;
+      end else begin
+        figure = real'(ids) / (4.0 * real'(model.lanes) * real'(cycles));
+      end
+      if (longint'(ids) > model.ids_offered) begin
+        fail($sformatf("PERF_IDS %0d above the %0d IDs of every list taken", ids, model.ids_offered));
+      end
+      if (longint'(ids) > 8 * 4 * longint'(model.lanes) * longint'(cycles)) begin
+        fail($sformatf("PERF_IDS %0d above eight IDs per lane in %0d cycles", ids, cycles));
+      end
+      $display("NOTE PERF_IDS %0d PERF_CYCLES %0d LANES %0d tasks %0d", ids, cycles, model.lanes,
+               workload_tasks);
+      $display("FIGURE merge_ids_per_lane_cycle %0.3f", figure);
+
+      // The same run goes on with the list and fill checks, which share its drain
+      lists_phase();
+    endtask
+
+    // ----------------------------------------------------------
+    // Lists, fills, galloping and task checks
+    // ----------------------------------------------------------
+
+    task lists_phase();
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [39:0] address;
+      logic [31:0] list [$];
+      logic [31:0] long_ids [$];
+      logic [31:0] clean;
+      int          long_count [3];
+      int          long_step  [3];
+      int          short_sizes [5];
+      int          short_modes [5];
+      int          ratios [3];
+      int          cursor;
+      int          mask_first;
+      int          long_first;
+      int          range_start [$];
+      int          range_length [$];
+      int          ar_count;
+
+      long_count  = '{300, 400, 401};
+      long_step   = '{11, 13, 13};
+      short_sizes = '{1, 3, 5, 12, 2};
+      short_modes = '{0, 0, 3, 1, 2};
+      ratios      = '{0, 1, 4};
+      ar_count    = axi.ar_count;
+
+      // Slice 0: one increasing sequence, so that any range of it is a list
+      stage_filler(0);
+      arithmetic_list(list, SLICE_IDS, 32'd3, 5);
+      stage_list(0, 0, list);
+
+      // Slice 1: lists of 256 from one pool in beats 0 to 127, and one ending at offset 8,191
+      stage_filler(1);
+      stage_pool_lists(1, 0, 8, 256, 1024, 32'h4000_0000);
+      stage_pool_lists(1, 7936, 1, 256, 1024, 32'h4000_0000);
+
+      // Slice 2: long lists from every position of a word, each with its short lists
+      stage_filler(2);
+      cursor = 0;
+      for (int long_number = 0; long_number < 3; long_number++) begin
+        cursor = (cursor + 3) / 4 * 4 + long_number + 1;
+        arithmetic_list(long_ids, long_count[long_number], 32'(10 + long_number), long_step[long_number]);
+        stage_list(2, cursor, long_ids);
+        cursor += long_ids.size();
+        for (int short_number = 0; short_number < 5; short_number++) begin
+          cursor += short_number % 4;
+          short_list(long_ids, short_sizes[short_number], short_modes[short_number], list);
+          stage_list(2, cursor, list);
+          cursor += list.size();
+        end
+      end
+
+      // Masks at both ends of a word: 30 precedes list 18 in its first word, 95 and 99 follow it
+      mask_first = (cursor + 7) / 4 * 4;
+      stage[2][mask_first] = 32'd30;
+      list = '{32'd7, 32'd20, 32'd41, 32'd50, 32'd60, 32'd70, 32'd80, 32'd90, 32'd92};
+      stage_list(2, mask_first + 1, list);
+      stage[2][mask_first + 10] = 32'd95;
+      stage[2][mask_first + 11] = 32'd99;
+      list = '{32'd9, 32'd20, 32'd30, 32'd41};
+      stage_list(2, mask_first + 13, list);
+      list = '{32'd30};
+      stage_list(2, mask_first + 17, list);
+      list = '{32'd30, 32'd41};
+      stage_list(2, mask_first + 18, list);
+      list = '{32'd95};
+      stage_list(2, mask_first + 20, list);
+      list = '{32'd1, 32'd2, 32'd95, 32'd99};
+      stage_list(2, mask_first + 21, list);
+
+      // Ratio 4 boundary: 100 IDs against 400 merges, against 401 gallops
+      arithmetic_list(list, 100, 32'd12, 52);
+      stage_list(2, mask_first + 25, list);
+      cursor = mask_first + 125;
+
+      // Slice 3: lists of 64 in beats 0 to 63
+      stage_filler(3);
+      stage_pool_lists(3, 0, 16, 64, 128, 32'h6000_0000);
+
+      // Rejected starts: no beats, and first beat plus beats of 513
+      reg_write(REG_FILL_BEATS, 0);
+      reg_write(REG_FILL_CTRL, FILL_CTRL_GO);
+      check_fill_ctrl(1'b1, 1'b0);
+      reg_write(REG_FILL_CTRL, FILL_CTRL_REJECT);
+      check_fill_ctrl(1'b0, 1'b0);
+      reg_write(REG_FILL_DEST, {14'b0, 2'd1, 7'b0, 9'd500});
+      reg_write(REG_FILL_BEATS, 13);
+      reg_write(REG_FILL_CTRL, FILL_CTRL_GO);
+      check_fill_ctrl(1'b1, 1'b0);
+      reg_write(REG_FILL_CTRL, FILL_CTRL_REJECT);
+      if (axi.ar_count != ar_count) begin
+        fail($sformatf("%0d AR requests after rejected starts", axi.ar_count - ar_count));
+      end
+
+      // Slice 0 up to beat 128 with error responses that are still written, then to exactly beat 512
+      address = image_address(0, 0, 7);
+      axi.set_error(longint'(address[39:6]) + 17, 2'b10);
+      axi.set_error(longint'(address[39:6]) + 100, 2'b11);
+      axi.set_error(longint'(address[39:6]) + 127, 2'b10);
+      fill(0, 0, 128, address);
+      check_register(REG_FILL_ERRORS);
+      check_register(REG_FILL_ERROR_BEAT);
+      check_fill_ctrl(1'b0, 1'b1);
+      fill(0, 496, 16, image_address(0, 496, 8));
+
+      // Slice 1 in pieces with stalls; the first error stays recorded until ERROR is cleared
+      axi.arready_percent = 40;
+      axi.rvalid_percent  = 60;
+      fill(1, 0, 37, image_address(1, 0, 1) + 40'hC00);
+      address = image_address(1, 37, 2) - 40'h3C0 + 40'hFC0;
+      axi.set_error(longint'(address[39:6]) + 5, 2'b10);
+      fill(1, 37, 40, address);
+      check_register(REG_FILL_ERRORS);
+      check_register(REG_FILL_ERROR_BEAT);
+      reg_write(REG_FILL_CTRL, FILL_CTRL_ERROR);
+      check_fill_ctrl(1'b0, 1'b0);
+      reg_write(REG_FILL_ERRORS, 32'hFFFF_FFFF);
+      check_register(REG_FILL_ERRORS);
+      address = image_address(1, 77, 3);
+      axi.set_error(longint'(address[39:6]) + 46, 2'b11);
+      fill(1, 77, 51, address);
+      check_register(REG_FILL_ERRORS);
+      check_register(REG_FILL_ERROR_BEAT);
+      fill(1, 496, 16, image_address(1, 496, 4));
+      axi.arready_percent = 100;
+      axi.rvalid_percent  = 100;
+
+      // Slice 2, and slice 3 with single beats and a start while busy
+      fill(2, 0, (cursor + 15) / 16, image_address(2, 0));
+      fill(3, 0, 1, image_address(3, 0, 2) + 40'hC40);
+      axi.pause_after(3);
+      fill(3, 1, 63, image_address(3, 1, 3), 1'b0);
+      wait_clk(60);
+      reg_peek(REG_FILL_CTRL, data);
+      if (!data[1]) begin
+        fail("FILL_CTRL.BUSY 0 while beats are held back");
+      end
+      read_status(status);
+      if (!status[2]) begin
+        fail($sformatf("STATUS 0x%08h without FILL while beats are held back", status));
+      end
+      reg_write(REG_FILL_CTRL, FILL_CTRL_GO);
+      check_fill_ctrl(1'b1, 1'b1);
+      reg_write(REG_FILL_CTRL, FILL_CTRL_REJECT | FILL_CTRL_ERROR);
+      axi.resume();
+      wait_fill_done(1'b1);
+      check_fill_ctrl(1'b0, 1'b0);
+      check_register(REG_FILL_ERRORS);
+      axi.arready_percent = 100;
+      axi.rvalid_percent  = 100;
+      wait_init();
+      note("fills done");
+
+      // Ranges of slice 0 at every alignment, as pairs that overlap, nest or touch
+      range_start  = '{100, 103, 101, 90, 1002, 1000, 1403, 1300, 999, 1000, 1401, 1404, 1500, 1790, 600,
+                       600, 1800, 1900, 7950, 8000};
+      range_length = '{50, 20, 9, 600, 3, 700, 1, 650, 5, 400, 7, 300, 300, 12, 0, 100, 64, 64, 241, 192};
+
+      task_driver.valid_percent = 80;
+      foreach (ratios[round]) begin
+        reg_write(REG_GALLOP_RATIO, 32'(ratios[round]));
+        check_register(REG_GALLOP_RATIO);
+        for (int pair = 0; pair < range_start.size(); pair += 2) begin
+          if ((round > 0 && pair == 18) || (round == 2 && pair > 4)) begin
+            continue;
+          end
+          task_driver.push(range_task(0, range_start[pair], range_length[pair], range_start[pair + 1],
+                                      range_length[pair + 1]));
+          task_driver.push(range_task(0, range_start[pair + 1], range_length[pair + 1], range_start[pair],
+                                      range_length[pair]));
+        end
+
+        // Long lists against their short lists, both ways round
+        for (int long_number = 0; long_number < 3; long_number++) begin
+          long_first = long_number * 6;
+          for (int short_number = 1; short_number <= 5; short_number++) begin
+            task_driver.push(list_task(2, long_first + short_number, long_first, take_vertex(), take_vertex()));
+            task_driver.push(list_task(2, long_first, long_first + short_number, take_vertex(), take_vertex()));
+          end
+        end
+        for (int number = 19; number <= 23; number++) begin
+          task_driver.push(list_task(2, number, 18, take_vertex(), take_vertex()));
+          task_driver.push(list_task(2, 18, number, take_vertex(), take_vertex()));
+        end
+        task_driver.push(list_task(2, 24, 6, take_vertex(), take_vertex()));
+        task_driver.push(list_task(2, 24, 12, take_vertex(), take_vertex()));
+        task_driver.push(list_task(2, 12, 24, take_vertex(), take_vertex()));
+
+        // Lists of the pieced and single-beat fills, which merge at every ratio
+        if (round > 0) begin
+          wait_tasks_done();
+          continue;
+        end
+        for (int number = 0; number < 8; number++) begin
+          task_driver.push(list_task(1, number, (number + 1) % 9, take_vertex(), take_vertex()));
+        end
+        for (int number = 0; number < 16; number++) begin
+          task_driver.push(list_task(3, number, (number + 5) % 16, take_vertex(), take_vertex()));
+        end
+        wait_tasks_done();
+        note($sformatf("tasks at gallop ratio %0d done", ratios[round]));
+      end
+
+      // Task checks with merge only
+      reg_write(REG_GALLOP_RATIO, 32'd0);
+      clean = make_descriptor(0, 256, 1);
+      task_driver.valid_percent = 50;
+
+      // Each reserved bit of each descriptor
+      for (int position = 0; position < 4; position++) begin
+        task_driver.push(make_task(32'd42, 32'd43, make_descriptor(0, 256, 1, 4'(1 << position)), clean));
+        task_driver.push(make_task(32'd42, 32'd43, clean, make_descriptor(0, 256, 1, 4'(1 << position))));
+      end
+
+      // First cause counts: reserved, then range, then slice, then window
+      task_driver.push(make_task(32'd9000, 32'd9001, make_descriptor(8001, 192, 1, 4'h8), make_descriptor(0, 64, 2)));
+      task_driver.push(make_task(32'd9000, 32'd9001, make_descriptor(8001, 192, 1), make_descriptor(0, 64, 2)));
+      task_driver.push(make_task(32'd9000, 32'd9001, make_descriptor(0, 64, 1), make_descriptor(0, 64, 2)));
+      task_driver.push(make_task(32'd9000, 32'd9001, make_descriptor(0, 64, 1), make_descriptor(64, 64, 1)));
+
+      // Range: start plus length of 8,193 in either list, and 8,192 accepted
+      task_driver.push(make_task(32'd42, 32'd42, make_descriptor(8001, 192, 1), clean));
+      task_driver.push(make_task(32'd42, 32'd42, clean, make_descriptor(8001, 192, 1)));
+      task_driver.push(make_task(32'd42, 32'd42, make_descriptor(2, 8191, 0), make_descriptor(8000, 192, 0)));
+      task_driver.push(make_task(32'd42, 32'd42, make_descriptor(8191, 2, 0), make_descriptor(8000, 192, 0)));
+      task_driver.push(make_task(take_vertex(), take_vertex(), make_descriptor(8000, 192, 1), clean));
+      task_driver.push(make_task(take_vertex(), take_vertex(), make_descriptor(7936, 256, 0),
+                                 make_descriptor(8000, 192, 0)));
+      task_driver.push(make_task(take_vertex(), take_vertex(), make_descriptor(8191, 1, 0),
+                                 make_descriptor(8100, 92, 0)));
+
+      // Slice: two slices named
+      task_driver.push(make_task(32'd42, 32'd42, make_descriptor(0, 64, 1), make_descriptor(0, 64, 2)));
+      task_driver.push(make_task(32'd42, 32'd42, make_descriptor(0, 0, 3), make_descriptor(0, 0, 0)));
+
+      // Window: neither endpoint inside, and one endpoint inside
+      task_driver.push(make_task(32'd8192, 32'hFFFF_FFFF, clean, clean));
+      task_driver.push(make_task(32'd9000, 32'd9000, clean, clean));
+      task_driver.push(make_task(32'd8191, 32'd8192, clean, make_descriptor(256, 256, 1)));
+      task_driver.push(make_task(32'hFFFF_FFFF, 32'd8190, clean, make_descriptor(512, 256, 1)));
+
+      // Empty lists
+      task_driver.push(make_task(take_vertex(), take_vertex(), make_descriptor(0, 0, 1), clean));
+      task_driver.push(make_task(take_vertex(), take_vertex(), clean, make_descriptor(8191, 0, 1)));
+      wait_tasks_done();
+      check_counters();
+
+      // Counters clear on any write
+      reg_write(REG_REJECT_RESERVED, 32'h1);
+      reg_write(REG_REJECT_RANGE, 32'h0);
+      reg_write(REG_REJECT_SLICE, 32'hFFFF_FFFF);
+      reg_write(REG_REJECT_WINDOW, 32'h8000_0000);
+      reg_write(REG_DROP_ENDPOINT, 32'h5);
+      check_counters();
+
+      drain_check(100);
+    endtask
+
+    // ----------------------------------------------------------
+    // Run: counts (accumulation, window, ECC and drain)
+    // ----------------------------------------------------------
+
+    // One task that updates only its source, and the wait for its result
+    task update_once(input logic [31:0] vertex, input int pair);
+      task_driver.push(list_task(pair % 4, pair % 32, (pair + 5) % 32, vertex, 32'h8000_0000 + vertex));
+      wait_tasks_done(30000, 1'b0);
+    endtask
+
+    task arm(input logic [38:0] mask);
+      reg_update(REG_ECC_INJECT_LO, model.ecc_inject_lo, mask[31:0]);
+      reg_write(REG_ECC_INJECT_HI, ECC_ARM | {25'b0, mask[38:32]});
+    endtask
+
+    task test_counts();
+      logic [31:0] list [$];
+      logic [31:0] source [$];
+      logic [31:0] destination [$];
+      int          match_count [$];
+      logic [31:0] first_count;
+      logic [31:0] second_count;
+
+      power_on_reset();
+      start_checks();
+      start_engine();
+
+      // Lists of 64 in every slice, and the triangle {100, 9000, 9001} in slice 2
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stage_filler(slice);
+        stage_pool_lists(slice, 0, 32, 64, 128, 32'h0100_0000 * 32'(slice + 1));
+      end
+      list = '{32'd9000, 32'd9001};
+      stage_list(2, 2048, list);
+      list = '{32'd100, 32'd9001};
+      stage_list(2, 2050, list);
+      list = '{32'd100, 32'd9000};
+      stage_list(2, 2052, list);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        fill(slice, 0, (slice == 2) ? 129 : 128, image_address(slice, 0));
+      end
+      wait_init();
+      task_driver.valid_percent = 100;
+
+      // Single error on the update path, corrected by the next update
+      arm(39'h1);
+      check_register(REG_ECC_INJECT_HI);
+      update_once(32'd11, 0);
+      check_register(REG_ECC_INJECT_HI);
+      update_once(32'd11, 1);
+      check_register(REG_ECC_CORRECTED);
+
+      // Single error in a check bit, corrected by the drain
+      arm(39'h40_0000_0000);
+      update_once(32'd12, 2);
+
+      // Double error read by updates: poisoned, counted each time, never forwarded
+      arm(39'h0_0010_0010);
+      update_once(32'd13, 3);
+      update_once(32'd13, 4);
+      check_register(REG_ECC_UNCORRECTED);
+      check_register(REG_ECC_POISON_VERTEX);
+
+      // Double error read only by the drain
+      arm(39'h01_8000_0000);
+      update_once(32'd14, 6);
+
+      // A poisoned vertex hit by a burst of updates from every slice
+      arm(39'h0_0000_0C00);
+      update_once(32'd15, 7);
+      for (int number = 0; number < 12; number++) begin
+        task_driver.push(list_task(number % 4, (number + 8) % 32, (number + 13) % 32, 32'd15, 32'd15));
+      end
+      wait_tasks_done();
+      check_register(REG_ECC_UNCORRECTED);
+      check_register(REG_ECC_POISON_VERTEX);
+
+      // A single error under a burst: one correction, and no update lost
+      arm(39'h0_0200_0000);
+      update_once(32'd16, 9);
+      for (int number = 0; number < 12; number++) begin
+        task_driver.push(list_task(number % 4, (number + 3) % 32, (number + 17) % 32, 32'd16,
+                                   32'd4000 + 32'(number)));
+      end
+      wait_tasks_done();
+      check_register(REG_ECC_CORRECTED);
+
+      // The armed mask waits for an update, so rejected tasks leave it armed
+      arm(39'h0_0000_0004);
+      task_driver.push(make_task(32'd17, 32'd18, make_descriptor(0, 4, 0, 4'h2), make_descriptor(0, 4, 0)));
+      task_driver.push(make_task(32'h9000_0000, 32'd9999, make_descriptor(0, 4, 0), make_descriptor(0, 4, 0)));
+      wait_tasks_done();
+      check_register(REG_ECC_INJECT_HI);
+      update_once(32'd17, 10);
+      check_register(REG_ECC_INJECT_HI);
+
+      // Window at 5000: 4999 and 13192 fall outside, 5000 and 13191 inside
+      reg_write(REG_WINDOW_BASE, 32'd5000);
+      check_register(REG_WINDOW_BASE);
+      task_driver.valid_percent = 60;
+      task_driver.push(list_task(0, 1, 2, 32'd4999, 32'd5000));
+      task_driver.push(list_task(1, 3, 4, 32'd13191, 32'd13192));
+      task_driver.push(list_task(1, 5, 6, 32'd4999, 32'd13192));
+      task_driver.push(list_task(3, 7, 8, 32'd5000, 32'd13191));
+      task_driver.push(list_task(3, 9, 9, 32'd13191, 32'd13191));
+      task_driver.push(list_task(0, 10, 11, 32'd0, 32'd4999));
+      wait_tasks_done();
+
+      // Window at 0: same-vertex bursts from every slice, src equal to dst, one count bank
+      reg_write(REG_WINDOW_BASE, 32'd0);
+      task_driver.valid_percent = 100;
+      for (int number = 0; number < 48; number++) begin
+        task_driver.push(list_task(number % 4, number % 32, (number + 3) % 32, 32'd777, 32'd1000 + 32'(number)));
+      end
+      for (int number = 0; number < 24; number++) begin
+        task_driver.push(list_task(number % 4, number % 32, (number + 9) % 32, 32'd888, 32'd888));
+      end
+      for (int number = 0; number < 36; number++) begin
+        task_driver.push(list_task(number % 4, (number * 5) % 32, (number + 1) % 32,
+                                   32'd2000 + 32'(number % 3) * 4, 32'd2001 + 32'(number % 2) * 4));
+      end
+
+      // Triangle across the window edge: 100 is inside, 9000 and 9001 are not
+      task_driver.push(list_task(2, 32, 33, 32'd100, 32'd9000));
+      task_driver.push(list_task(2, 32, 34, 32'd100, 32'd9001));
+      task_driver.push(list_task(2, 33, 34, 32'd9000, 32'd9001));
+      wait_tasks_done();
+      if (model.expected_count(32'd100) != 2) begin
+        fail($sformatf("bench: vertex 100 expects %0d, not 2", model.expected_count(32'd100)));
+      end
+      check_counters();
+
+      // Drain while tasks run; each of their results lands wholly in one of two drains
+      for (int number = 0; number < 128; number++) begin
+        source.push_back(32'd3000 + 32'(number) * 2);
+        destination.push_back(32'd3001 + 32'(number) * 2);
+        split_index[3000 + number * 2] = 1'b1;
+        split_index[3001 + number * 2] = 1'b1;
+        match_count.push_back(model.common_ids(make_descriptor(list_start[number % 4][number % 32], 64, number % 4),
+                                               make_descriptor(list_start[number % 4][(number + 11) % 32], 64,
+                                                               number % 4)));
+        task_driver.push(list_task(number % 4, number % 32, (number + 11) % 32, source[number],
+                                   destination[number]));
+      end
+      wait_sent(32);
+      split_drain = 1;
+      drain_check(85);
+      check_register(REG_ECC_CORRECTED);
+      check_register(REG_ECC_UNCORRECTED);
+      check_register(REG_ECC_POISON_VERTEX);
+      wait_tasks_done();
+      split_drain = 2;
+      drain_check(100);
+      split_drain = 0;
+
+      for (int number = 0; number < 128; number++) begin
+        first_count  = split_count[0][source[number]];
+        second_count = split_count[1][source[number]];
+        if (first_count + second_count != 32'(match_count[number]) ||
+            split_count[0][destination[number]] != first_count ||
+            split_count[1][destination[number]] != second_count ||
+            (first_count != 0 && second_count != 0)) begin
+          fail($sformatf("task %0d of %0d matches split as src %0d+%0d, dst %0d+%0d across two drains",
+                         number, match_count[number], first_count, second_count,
+                         split_count[0][destination[number]], split_count[1][destination[number]]));
+        end
+      end
+      check_counters();
+    endtask
+
+    // ----------------------------------------------------------
+    // Run: apb (registers, PSLVERR, and resets during APB accesses)
+    // ----------------------------------------------------------
+
+    function string access_name(input bit write);
+      return write ? "write" : "read";
+    endfunction
+
+    task check_write_read(input logic [11:0] address, input logic [31:0] value);
+      reg_write(address, value);
+      check_register(address);
+    endtask
+
+    task test_apb();
+      logic [11:0] unlisted [8];
+      logic [11:0] read_only [7];
+      logic [11:0] read_write [8];
+      logic [31:0] data;
+      logic [31:0] status;
+      bit          error;
+      bit          aborted;
+      int          edge_index;
+      int          delay;
+      bit          write;
+      realtime     release_at;
+
+      unlisted   = '{12'h014, 12'h01C, 12'h03C, 12'h054, 12'h05C, 12'h074, 12'h08C, 12'hFFC};
+      read_only  = '{REG_ID, REG_STATUS, REG_FILL_ERROR_BEAT, REG_ECC_POISON_VERTEX, REG_PERF_TASKS,
+                     REG_PERF_IDS, REG_PERF_CYCLES};
+      read_write = '{REG_GALLOP_RATIO, REG_WINDOW_BASE, REG_FILL_ADDR_LO, REG_FILL_ADDR_HI, REG_FILL_DEST,
+                     REG_FILL_BEATS, REG_ECC_INJECT_LO, REG_ECC_INJECT_HI};
+
+      // First access right after both resets, which must complete with the reset value of STATUS
+      power_on_reset();
+      start_checks();
+      read_status(status);
+      if (status != STATUS_INIT) begin
+        fail($sformatf("STATUS 0x%08h in the first access after reset, expected the reset value 0x%08h",
+                       status, STATUS_INIT));
+      end
+
+      // Reset values, read while the clear sweep runs
+      reg_read(REG_ID, data);
+      model.lanes = int'(data[7:0]);
+      check_reset_values();
+      check_register(REG_PERF_IDS);
+      check_register(REG_PERF_CYCLES);
+      wait_init();
+      read_status(status);
+      if (status != STATUS_IDLE) begin
+        fail($sformatf("STATUS 0x%08h after the clear sweep, expected 0x%08h", status, STATUS_IDLE));
+      end
+
+      // Read-write registers: every bit and zero
+      foreach (read_write[index]) begin
+        check_write_read(read_write[index], (read_write[index] == REG_ECC_INJECT_HI) ? 32'h7FFF_FFFF
+                                                                                     : 32'hFFFF_FFFF);
+        check_write_read(read_write[index], 32'h0);
+      end
+      check_write_read(REG_CTRL, CTRL_ENABLE | 32'hFFFF_FFF8);
+      check_write_read(REG_CTRL, CTRL_ENABLE | CTRL_PERF_CLEAR);
+      check_write_read(REG_FILL_CTRL, FILL_CTRL_ERROR | FILL_CTRL_REJECT | FILL_CTRL_BUSY);
+
+      // Read-only registers and unlisted addresses ignore writes, without PSLVERR
+      foreach (read_only[index]) begin
+        reg_write(read_only[index], 32'hFFFF_FFFF);
+        if (read_only[index] != REG_STATUS) begin
+          check_register(read_only[index]);
+        end
+      end
+      read_status(status);
+      if (status != STATUS_IDLE) begin
+        fail($sformatf("STATUS 0x%08h after a write to it, expected 0x%08h", status, STATUS_IDLE));
+      end
+      foreach (unlisted[index]) begin
+        reg_write(unlisted[index], 32'hFFFF_FFFF);
+        check_register(unlisted[index]);
+      end
+
+      // Counters count, hold on a read and clear on a write
+      task_driver.push(make_task(32'd1, 32'd2, make_descriptor(0, 0, 0, 4'h1), make_descriptor(0, 0, 0)));
+      task_driver.push(make_task(32'd1, 32'd2, make_descriptor(8000, 193, 0), make_descriptor(0, 0, 0)));
+      task_driver.push(make_task(32'd1, 32'd2, make_descriptor(0, 0, 1), make_descriptor(0, 0, 0)));
+      task_driver.push(make_task(32'd9999, 32'd9998, make_descriptor(0, 0, 0), make_descriptor(0, 0, 0)));
+      task_driver.push(make_task(32'd1, 32'd9998, make_descriptor(0, 0, 0), make_descriptor(0, 0, 0)));
+      wait_tasks_done();
+      check_counters();
+      arm(39'h1);
+      task_driver.push(make_task(32'd3, 32'd9998, make_descriptor(0, 0, 0), make_descriptor(0, 0, 0)));
+      wait_tasks_done();
+      arm(39'h3);
+      task_driver.push(make_task(32'd4, 32'd9998, make_descriptor(0, 0, 0), make_descriptor(0, 0, 0)));
+      wait_tasks_done();
+      task_driver.push(make_task(32'd3, 32'd4, make_descriptor(0, 0, 0), make_descriptor(0, 0, 0)));
+      wait_tasks_done();
+      check_counters();
+      stage_filler(0);
+      axi.set_error(longint'(image_address(0, 0) >> 6), 2'b10);
+      fill(0, 0, 1, image_address(0, 0));
+      check_register(REG_FILL_ERRORS);
+      check_register(REG_FILL_ERROR_BEAT);
+      reg_write(REG_FILL_ERRORS, 0);
+      reg_write(REG_ECC_CORRECTED, 0);
+      reg_write(REG_ECC_UNCORRECTED, 0);
+      reg_write(REG_REJECT_RESERVED, 0);
+      reg_write(REG_REJECT_RANGE, 0);
+      reg_write(REG_REJECT_SLICE, 0);
+      reg_write(REG_REJECT_WINDOW, 0);
+      reg_write(REG_DROP_ENDPOINT, 0);
+      check_counters();
+
+      // PSLVERR and no effect while the core is in reset, then a read or a write begun
+      // in each of the first pclk cycles after the reset ends
+      reg_write(REG_GALLOP_RATIO, 32'h9);
+      core_reset_assert();
+      wait_pclk(3);
+      for (int access = 0; access < 2; access++) begin
+        apb.transfer(access[0], access[0] ? REG_WINDOW_BASE : REG_GALLOP_RATIO, 32'h1234_5678, data,
+                     error, aborted);
+        if (!error || aborted) begin
+          fail($sformatf("%s during a core reset completed without PSLVERR", access_name(access[0])));
+        end
+      end
+      drive_resets(1'b1, vif.presetn);
+      wait_pclk(4);
+      check_register(REG_GALLOP_RATIO);
+      check_register(REG_WINDOW_BASE);
+
+      // Core resets of minimum length at a random phase, each followed by one access in
+      // a chosen cycle; delay -1 sets the access up at the last pclk edge of the reset
+      for (int slot = 0; slot < 16; slot++) begin
+        delay = (slot / 2) % 4 - 1;
+        write = slot[0];
+        #($urandom_range(0, 9999) * 1ps);
+        core_reset_assert();
+        release_at      = $realtime + RESET_NS * 1ns;
+        first_read_busy = 1'b0;
+        if (delay < 0) begin
+          #(last_pclk_edge(release_at) - $realtime - 100ps);
+          first_read_busy = 1'b1;
+          fork
+            begin
+              apb.transfer(write, REG_GALLOP_RATIO, 32'h5, data, error, aborted);
+              first_read_busy = 1'b0;
+            end
+          join_none
+        end
+        #(release_at - $realtime);
+        drive_resets(1'b1, vif.presetn);
+        if (delay >= 0) begin
+          repeat (delay) @(posedge vif.pclk);
+          apb.transfer(write, REG_GALLOP_RATIO, 32'h5, data, error, aborted);
+        end
+        while (first_read_busy) begin
+          @(posedge vif.pclk);
+        end
+
+        // A read returns the reset value; a write either lands or fails with PSLVERR
+        edge_index = begin_edge_after_release();
+        if (aborted) begin
+          fail($sformatf("%s after the core reset aborted", access_name(write)));
+        end else if (error && edge_index > 2) begin
+          fail($sformatf("PSLVERR on a %s begun in pclk cycle %0d after the core reset", access_name(write),
+                         edge_index));
+        end else if (!error && !write && data != 0) begin
+          fail($sformatf("GALLOP_RATIO 0x%08h after the core reset, expected 0", data));
+        end
+        if (write && !error && !aborted) begin
+          void'(model.write_register(REG_GALLOP_RATIO, 32'h5));
+        end
+        $display("NOTE %s begun in pclk cycle %0d after the core reset: PSLVERR %0b", access_name(write),
+                 edge_index, error);
+        if (write) begin
+          wait_pclk(3);
+          reg_read(REG_GALLOP_RATIO, data);
+        end
+      end
+      check_sweep();
+      check_reset_values();
+      reg_write(REG_CTRL, CTRL_ENABLE);
+
+      apb_core_reset_in_access();
+      apb_reset_in_access();
+    endtask
+
+    // Core reset asserted in each pclk cycle of a read and of a write
+    task apb_core_reset_in_access();
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          access_cycles;
+      realtime     release_time;
+      bit          reset_done;
+      bit          transfer_done;
+      logic [11:0] address;
+      logic [31:0] written;
+
+      apb.transfer(1'b0, REG_ID, '0, data, error, aborted);
+      access_cycles = int'((apb.end_time - apb.begin_time) / (PCLK_PS * 1ps)) + 2;
+      $display("NOTE an APB access takes %0d pclk cycles", access_cycles);
+
+      for (int step = 0; step < 2 * access_cycles; step++) begin
+        address = step[0] ? REG_WINDOW_BASE : REG_GALLOP_RATIO;
+        written = step[0] ? 32'h0000_0100 + 32'(step) : 32'(step % 15 + 1);
+        reg_write(address, written);
+
+        reset_done    = 1'b0;
+        transfer_done = 1'b0;
+        fork
+          begin
+            apb.transfer(step[0], address, written + 1, data, error, aborted);
+            transfer_done = 1'b1;
+          end
+        join_none
+        do settle_pclk(); while (!transfer_done && apb.access_cycle != 1 + step / 2);
+        if (!transfer_done) begin
+          #($urandom_range(300, 9700) * 1ps);
+        end
+        if (!transfer_done) begin
+          core_reset_assert();
+          #(RESET_NS * 1ns);
+          release_time = $realtime;
+          drive_resets(1'b1, vif.presetn);
+          reset_done   = 1'b1;
+        end
+        while (!transfer_done) begin
+          @(posedge vif.pclk);
+        end
+        if (!reset_done) begin
+          if (!error && !aborted) begin
+            if (step[0]) begin
+              void'(model.write_register(address, written + 1));
+            end else if (data != written) begin
+              fail($sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h", address, data, written));
+            end
+          end
+          continue;
+        end
+
+        // The access ends by the reset release plus the crossing, with PSLVERR or before the reset took hold
+        if (aborted) begin
+          fail($sformatf("access with a core reset in its cycle %0d never completed", 1 + step / 2));
+        end else if (apb.end_time > release_time + 3 * PCLK_PS * 1ps) begin
+          fail($sformatf("access with a core reset in its cycle %0d ended %0t after the reset ended",
+                         1 + step / 2, apb.end_time - release_time));
+        end else if (!error && !step[0] && data != written && data != 0) begin
+          fail($sformatf("read with a core reset in its cycle %0d returned 0x%08h, expected 0x%08h or 0",
+                         1 + step / 2, data, written));
+        end
+        $display("NOTE core reset in cycle %0d of a %s: PSLVERR %0b", 1 + step / 2, access_name(step[0]), error);
+
+        // A write that completed normally after the reset ended may have landed
+        wait_pclk(3);
+        if (!error && step[0] && apb.end_time > release_time) begin
+          reg_peek(REG_WINDOW_BASE, data);
+          if (data == written + 1) begin
+            model.window_base = data;
+            reg_write(REG_WINDOW_BASE, 0);
+          end else if (data != 0) begin
+            fail($sformatf("WINDOW_BASE 0x%08h after a write that ended after the core reset", data));
+          end
+        end
+        check_register(REG_GALLOP_RATIO);
+        check_register(REG_WINDOW_BASE);
+      end
+      wait_init();
+      check_reset_values();
+      reg_write(REG_CTRL, CTRL_ENABLE);
+    endtask
+
+    // APB reset asserted in each cycle of a read and of a write while the core runs
+    task apb_reset_in_access();
+      logic [31:0] data;
+      logic [31:0] written;
+      bit          error;
+      bit          aborted;
+      bit          transfer_done;
+      realtime     start;
+      logic [11:0] follow [3];
+
+      follow = '{REG_GALLOP_RATIO, REG_WINDOW_BASE, REG_ID};
+
+      stage_filler(0);
+      stage_pool_lists(0, 0, 32, 64, 128, 32'h0600_0000);
+      fill(0, 0, 128, image_address(0, 0, 5));
+      reg_write(REG_GALLOP_RATIO, 32'h2);
+      reg_write(REG_WINDOW_BASE, 32'd100);
+
+      // Core traffic that runs on through every APB reset
+      task_driver.valid_percent = 30;
+      next_vertex               = 100;
+      for (int number = 0; number < 160; number++) begin
+        task_driver.push(list_task(0, number % 32, (number + 5) % 32, take_vertex(), take_vertex()));
+      end
+      stage_pool_lists(0, 2048, 16, 64, 128, 32'h0C00_0000);
+      axi.rvalid_percent = 10;
+      fill(0, 128, 64, image_address(0, 128, 6), 1'b0);
+
+      for (int step = 0; step < 12; step++) begin
+        written       = 32'hA5A5_0000 + 32'(step);
+        transfer_done = 1'b0;
+        fork
+          begin
+            apb.transfer(step[0], step[0] ? REG_ECC_INJECT_LO : REG_WINDOW_BASE, written, data, error,
+                         aborted);
+            transfer_done = 1'b1;
+          end
+        join_none
+        do settle_pclk(); while (!transfer_done && apb.access_cycle != 1 + step / 2);
+        if (!transfer_done) begin
+          #($urandom_range(500, 9500) * 1ps);
+        end
+        drive_resets(vif.rst_n, 1'b0);
+        start       = $realtime;
+        while (!transfer_done) begin
+          @(posedge vif.pclk);
+        end
+        #(start + RESET_NS * 1ns - $realtime);
+        drive_resets(vif.rst_n, 1'b1);
+
+        // First access after the APB reset; a write cut by the reset may or may not have landed
+        if (step[0]) begin
+          apb.transfer(1'b0, REG_ECC_INJECT_LO, '0, data, error, aborted);
+          if (error || aborted) begin
+            fail("first read after an APB reset failed");
+          end else if (data == written) begin
+            model.ecc_inject_lo = written;
+          end else if (data != model.ecc_inject_lo) begin
+            fail($sformatf("ECC_INJECT_LO 0x%08h after a write cut by an APB reset, expected 0x%08h or 0x%08h",
+                           data, model.ecc_inject_lo, written));
+          end
+        end else begin
+          check_register(follow[step % 3]);
+        end
+      end
+
+      axi.rvalid_percent = 100;
+      wait_fill_done();
+      wait_tasks_done();
+      check_register(REG_GALLOP_RATIO);
+      check_register(REG_WINDOW_BASE);
+      check_counters();
+    endtask
+
+    // ----------------------------------------------------------
+    // Run: reset_core
+    // ----------------------------------------------------------
+
+    // Four lists of 64 IDs in beats 16 r to 16 r + 15 of slice 0
+    task stage_region(input int region, input logic [31:0] pool_first);
+      logic [31:0] pool [$];
+      logic [31:0] list [$];
+      make_pool(pool, 96, pool_first, 50);
+      for (int number = 0; number < 4; number++) begin
+        pick_subset(pool, 64, list);
+        for (int index = 0; index < 64; index++) begin
+          stage[0][region * 256 + number * 64 + index] = list[index];
+        end
+      end
+    endtask
+
+    function logic [127:0] region_task(input int region, input int list_a, input int list_b,
+                                       input logic [31:0] src, input logic [31:0] dst);
+      return make_task(src, dst, make_descriptor(region * 256 + list_a * 64, 64, 0),
+                       make_descriptor(region * 256 + list_b * 64, 64, 0));
+    endfunction
+
+    task test_reset_core();
+      int delivered;
+      int waited;
+
+      power_on_reset();
+      start_checks();
+      start_engine();
+      for (int slice = 1; slice < SLICES; slice++) begin
+        stage_filler(slice);
+        stage_pool_lists(slice, 0, 16, 64, 128, 32'h0500_0000 * 32'(slice + 1));
+        fill(slice, 0, 64, image_address(slice, 0));
+      end
+      stage_filler(0);
+      wait_init();
+
+      // Mid-traffic: tasks in the lanes, tasks queued behind a disabled dispatcher, a fill cut short
+      reg_write(REG_GALLOP_RATIO, 32'h3);
+      reg_write(REG_WINDOW_BASE, 32'd16);
+      task_driver.valid_percent = 100;
+      next_vertex               = 16;
+      for (int number = 0; number < 160; number++) begin
+        task_driver.push(list_task(1 + number % 3, number % 16, (number + 3) % 16, take_vertex(), take_vertex()));
+      end
+      stage_pool_lists(3, 2048, 16, 64, 128, 32'h0A00_0000);
+      axi.rvalid_percent = 30;
+      fill(3, 128, 64, image_address(3, 128, 1), 1'b0);
+      wait_sent(100);
+      reg_write(REG_CTRL, 32'h0);
+      wait_sent(140);
+      axi.pause_after(0);
+      task_driver.flush();
+      core_reset_pulse();
+      wait_clk(200);
+      axi.resume();
+      check_init();
+      check_config_values();
+      note("core reset in mid-traffic done");
+      axi.rvalid_percent = 100;
+
+      // A reset with the request held, then in each beat of a 16-beat burst; the new
+      // contents are requested while the owed beats are still held back
+      for (int region = 0; region < 17; region++) begin
+        stage_region(region, 32'hF000_0000 + 32'(region) * 32'h10_0000);
+        axi.arready_percent = (region == 0) ? 0 : 100;
+        axi.pause_after((region == 0) ? 0 : region - 1);
+        delivered = axi.beats_delivered;
+        fill(0, region * 16, 16, 40'h40_0000 * 40'(region + 1), 1'b0);
+
+        // Beats before the chosen one go through; the chosen beat is then presented alone
+        waited = 0;
+        while (region > 0 && waited < 4000 && axi.beats_delivered < delivered + region - 1) begin
+          @(posedge vif.clk);
+          waited++;
+        end
+        axi.pause_after(1);
+        do begin
+          settle_clk();
+          waited++;
+        end while (waited < 4000 && !((region == 0) ? vif.axi_arvalid
+                                                     : (vif.axi_rvalid && axi.present_total == delivered + region - 1)));
+        if (waited >= 4000) begin
+          fail($sformatf("fill of region %0d: %s not seen in 4000 cycles", region,
+                         (region == 0) ? "AR" : $sformatf("beat %0d", region - 1)));
+          axi.resume();
+          axi.arready_percent = 100;
+          return;
+        end
+        #($urandom_range(50, 800) * 1ps);
+        core_reset_pulse(region % 4 == 0);
+        axi.arready_percent = 100;
+
+        // A write begun right after the reset either lands or fails with PSLVERR
+        if (region % 4 == 1) begin
+          reg_write(REG_GALLOP_RATIO, 32'(region % 15 + 1));
+          check_register(REG_GALLOP_RATIO);
+        end
+        wait_pclk(3);
+        stage_region(region, 32'h1000_0000 + 32'(region) * 32'h10_0000);
+        fill(0, region * 16, 16, 40'h80_0400 + 40'h40_0000 * 40'(region + 1), 1'b0);
+        wait_clk(30);
+        axi.resume();
+        wait_fill_done();
+        note($sformatf("core reset in fill region %0d done", region));
+      end
+
+      // Every region against its last contents; stale queued tasks would show in PERF_TASKS
+      check_sweep();
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      wait_clk(100);
+      next_vertex = 200;
+      for (int region = 0; region < 17; region++) begin
+        for (int list_a = 0; list_a < 4; list_a++) begin
+          task_driver.push(region_task(region, list_a, (list_a + 1) % 4, take_vertex(), take_vertex()));
+        end
+      end
+      for (int number = 0; number < 12; number++) begin
+        task_driver.push(list_task(1 + number % 3, number, (number + 1) % 16, take_vertex(), take_vertex()));
+      end
+      wait_tasks_done();
+      drain_check(100);
+      check_counters();
+    endtask
+
+    // ----------------------------------------------------------
+    // Run: reset_both
+    // ----------------------------------------------------------
+
+    task both_resets_pulse();
+      task_driver.flush();
+      drive_resets(1'b0, 1'b0);
+      model.power_on();
+      #(RESET_NS * 1ns);
+      drive_resets(1'b1, 1'b1);
+    endtask
+
+    // First access and task after both resets, then the sweep and the register reset values
+    task after_both_resets();
+      logic [31:0] data;
+      logic [31:0] status;
+
+      first_cycle_task();
+      read_status(status);
+      if (!status[0]) begin
+        fail($sformatf("STATUS 0x%08h in the first access after both resets, expected INIT", status));
+      end
+      reg_read(REG_ID, data);
+      model.lanes = int'(data[7:0]);
+      check_config_values();
+      reg_write(REG_CTRL, CTRL_ENABLE);
+    endtask
+
+    task load_pool_lists(input int round);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stage_filler(slice);
+        stage_pool_lists(slice, 0, 16, 64, 128, 32'h0700_0000 * 32'(slice + 1) + 32'(round) * 32'h10_0000);
+        fill(slice, 0, 64, image_address(slice, 0, round));
+      end
+    endtask
+
+    task test_reset_both();
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+
+      // Random start: the bench's own outputs begin at random values and the resets released
+      task_driver.scramble();
+      count_sink.scramble();
+      axi.scramble();
+      apb.scramble();
+      wait_clk($urandom_range(5, 60));
+      #($urandom_range(0, 850) * 1ps);
+      both_resets_pulse();
+      start_checks();
+      after_both_resets();
+      load_pool_lists(0);
+      wait_init();
+      wait_tasks_done();
+      check_counters();
+
+      // Tasks and an APB access in flight with the AXI port idle
+      reg_write(REG_GALLOP_RATIO, 32'd2);
+      reg_write(REG_WINDOW_BASE, 32'd1000);
+      task_driver.valid_percent = 100;
+      next_vertex               = 1000;
+      for (int number = 0; number < 120; number++) begin
+        task_driver.push(list_task(number % 4, number % 16, (number + 7) % 16, take_vertex(), take_vertex()));
+      end
+      wait_sent(70);
+      fork
+        apb.transfer(1'b0, REG_WINDOW_BASE, '0, data, error, aborted);
+      join_none
+      wait_pclk(2);
+      #($urandom_range(0, 9999) * 1ps);
+      both_resets_pulse();
+      while (apb.access_cycle != 0) begin
+        @(posedge vif.pclk);
+      end
+      after_both_resets();
+
+      // Lists are loaded again after a power-on
+      load_pool_lists(1);
+      wait_init();
+      wait_tasks_done();
+      check_counters();
+      next_vertex = 0;
+      for (int number = 0; number < 64; number++) begin
+        task_driver.push(list_task(number % 4, number % 16, (number + 3) % 16, take_vertex(), take_vertex()));
+      end
+      wait_tasks_done();
+      drain_check(100);
+      check_counters();
+    endtask
+
+    // ----------------------------------------------------------
+    // Run
+    // ----------------------------------------------------------
+
+    task run_test();
+      start_units();
+      case (test_name)
+        "workload":   test_workload();
+        "counts":     test_counts();
+        "apb":        test_apb();
+        "reset_core": test_reset_core();
+        "reset_both": test_reset_both();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+      wait_clk(20);
+      finish_bench();
+    endtask
+
+  endclass
+
+endpackage
