@@ -119,11 +119,8 @@ module tce_lane (
   logic [1:0]            task_near;
   logic [1:0][15:0]      task_range;
   logic [1:0][16:0]      task_scaled;
-  logic [1:0]            task_long;
   logic                  task_no_list;
   logic                  task_short;
-  logic                  task_gallop;
-  logic [1:0]            task_stream;
 
   assign take = task_valid & next_free;
 
@@ -151,25 +148,15 @@ module tce_lane (
     end
   end
 
-  // Mode choice, both ratios at once
+  // Scaled lengths
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       task_scaled[x] = task_length[x] * gallop_ratio;
     end
   end
 
-  assign task_long[0] = {4'd0, task_length[0]} > task_scaled[1];
-  assign task_long[1] = {4'd0, task_length[1]} > task_scaled[0];
-
   assign task_no_list = task_length[0] == '0 || task_length[1] == '0;
   assign task_short   = task_length[1] < task_length[0];
-
-  assign task_gallop = gallop_ratio != '0 &&
-                       (task_short ? task_long[0] : task_long[1]);
-
-  // A list of length 0 streams nothing
-  assign task_stream[0] = task_length[0] != '0 && !(task_gallop &&  task_short);
-  assign task_stream[1] = task_length[1] != '0 && !(task_gallop && !task_short);
 
   // ------------------------------------------------------------
   // Next task register
@@ -184,10 +171,14 @@ module tce_lane (
   logic [1:0][1:0]       next_end_position;
   logic [1:0][10:0]      next_span;
   logic [1:0][15:0]      next_range;
-  logic                  next_gallop;
+  logic [1:0][12:0]      next_length;
+  logic [1:0][16:0]      next_scaled;
+  logic                  next_ratio_set;
   logic                  next_short;
-  logic [1:0]            next_stream;
   logic                  next_no_list;
+  logic [1:0]            next_long;
+  logic                  next_gallop;
+  logic [1:0]            next_stream;
 
   tce_clock_gate u_gate_next (
     .clk       (clk),
@@ -197,16 +188,17 @@ module tce_lane (
   );
 
   always_ff @(posedge next_clk) begin
-    next_src     <= task_data[31:0];
-    next_dst     <= task_data[63:32];
-    next_first   <= task_first;
-    next_last    <= task_last;
-    next_span    <= task_span;
-    next_range   <= task_range;
-    next_gallop  <= task_gallop;
-    next_short   <= task_short;
-    next_stream  <= task_stream;
-    next_no_list <= task_no_list;
+    next_src       <= task_data[31:0];
+    next_dst       <= task_data[63:32];
+    next_first     <= task_first;
+    next_last      <= task_last;
+    next_span      <= task_span;
+    next_range     <= task_range;
+    next_length    <= task_length;
+    next_scaled    <= task_scaled;
+    next_ratio_set <= gallop_ratio != '0;
+    next_short     <= task_short;
+    next_no_list   <= task_no_list;
     for (int x = 0; x < 2; x++) begin
       next_start_position[x] <= task_start[x][1:0];
       next_end_position[x]   <= task_end_offset[x][1:0];
@@ -225,6 +217,22 @@ module tce_lane (
 
   assign next_valid = ~next_free;
 
+  // Mode choice
+  // The scaled lengths are registered at intake and compared here, so the
+  // multiplier and the compare fall in different cycles. A list longer than
+  // the ratio times the other is also the longer list, so the compare alone
+  // names the list that does not stream.
+  assign next_long[0] = {4'd0, next_length[0]} > next_scaled[1];
+  assign next_long[1] = {4'd0, next_length[1]} > next_scaled[0];
+
+  assign next_gallop = next_ratio_set & (|next_long);
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      next_stream[x] = next_length[x] != '0 && !(next_ratio_set && next_long[x]);
+    end
+  end
+
   // ------------------------------------------------------------
   // Current task register
   // ------------------------------------------------------------
@@ -238,7 +246,6 @@ module tce_lane (
   logic [1:0][1:0]       current_end_position;
   logic                  current_gallop;
   logic                  current_short;
-  logic [1:0]            current_stream;
   logic                  current_no_list;
 
   assign switch_task = ~current_valid | current_end;
@@ -260,7 +267,6 @@ module tce_lane (
     current_end_position   <= next_end_position;
     current_gallop         <= next_gallop;
     current_short          <= next_short;
-    current_stream         <= next_stream;
     current_no_list        <= next_no_list;
   end
 
@@ -276,17 +282,25 @@ module tce_lane (
   // Heads
   // ------------------------------------------------------------
 
-  // The remaining count is lw - head, kept beside the head so that the
-  // range of each slot needs no subtraction.
-  logic [1:0][11:0]      remaining;
+  // Besides the head, each list keeps lw - head, the mask of the slots in
+  // range for the current task and the head slot in one-hot form. The
+  // one-hot slot is kept in three copies (slot states, low and high half of
+  // the head word) to cut the load on the 16:1 head read.
+  logic [1:0][15:0]      head_range;
+  logic [1:0][15:0]      head_select;
+  logic [1:0][1:0][15:0] head_word_select;
   logic [1:0]            head_at_first;
 
   for (genvar x = 0; x < 2; x++) begin : g_head
-    logic        head_clk;
-    logic [10:0] list_head;
-    logic [11:0] list_remaining;
-    logic        list_at_first;
-    logic        list_at_last;
+    logic             head_clk;
+    logic [10:0]      list_head;
+    logic [11:0]      list_remaining;
+    logic             list_at_first;
+    logic             list_at_last;
+    logic             list_far;
+    logic [15:0]      list_range;
+    logic [15:0]      list_select;
+    logic [1:0][15:0] list_word_select;
 
     tce_clock_gate u_gate (
       .clk       (clk),
@@ -295,24 +309,49 @@ module tce_lane (
       .gated_clk (head_clk)
     );
 
+    // The slot that the head leaves stands for the word 16 above it
+    assign list_far = ~list_remaining[11] & (|list_remaining[10:4]);
+
     always_ff @(posedge head_clk) begin
       if (promote) begin
-        list_head      <= next_first[x];
-        list_remaining <= {1'b0, next_span[x]};
-        list_at_first  <= 1'b1;
-        list_at_last   <= next_span[x] == '0;
+        list_head        <= next_first[x];
+        list_remaining   <= {1'b0, next_span[x]};
+        list_at_first    <= 1'b1;
+        list_at_last     <= next_span[x] == '0;
+        list_select      <= 16'd1 << next_first[x][3:0];
+        list_word_select <= {2{16'd1 << next_first[x][3:0]}};
       end else begin
-        list_head      <= list_head + 11'd1;
-        list_remaining <= list_remaining - 12'd1;
-        list_at_first  <= 1'b0;
-        list_at_last   <= list_remaining == 12'd1;
+        list_head        <= list_head + 11'd1;
+        list_remaining   <= list_remaining - 12'd1;
+        list_at_first    <= 1'b0;
+        list_at_last     <= list_remaining == 12'd1;
+        list_select      <= {list_select[14:0], list_select[15]};
+        for (int p = 0; p < 2; p++) begin
+          list_word_select[p] <= {list_word_select[p][14:0], list_word_select[p][15]};
+        end
       end
     end
 
-    assign head[x]          = list_head;
-    assign remaining[x]     = list_remaining;
-    assign head_at_first[x] = list_at_first;
-    assign head_last[x]     = list_at_last;
+    // The mask is cleared at the end of a task, so no valid term follows it
+    // on the offer path.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        list_range <= '0;
+      end else if (promote) begin
+        list_range <= next_range[x] & {16{next_stream[x]}};
+      end else if (current_end) begin
+        list_range <= '0;
+      end else if (load[x]) begin
+        list_range <= list_far ? list_range | list_select : list_range & ~list_select;
+      end
+    end
+
+    assign head[x]             = list_head;
+    assign head_at_first[x]    = list_at_first;
+    assign head_last[x]        = list_at_last;
+    assign head_range[x]       = list_range;
+    assign head_select[x]      = list_select;
+    assign head_word_select[x] = list_word_select;
   end
 
   // Head word mask and last valid ID
@@ -521,7 +560,10 @@ module tce_lane (
   logic                  resolve_done;
   logic                  low_over;
 
+  logic                  sum_clk;
   logic [11:0]           issue_sum;
+  logic [11:0]           last_sum;
+  logic [11:0]           last_sum_up;
   logic [11:0]           below_sum;
   logic [11:0]           above_sum;
 
@@ -560,9 +602,29 @@ module tce_lane (
   assign low_over     = search_low > {1'b0, search_high};
 
   // Probe addresses
-  assign issue_sum = search_low + {1'b0, search_high};
-  assign below_sum = search_low + {1'b0, search_mid} - 12'd1;
-  assign above_sum = {1'b0, search_mid} + {1'b0, search_high} + 12'd1;
+  // The bounds and mid of a probe stay unchanged for at least four cycles
+  // before its compare, so the sums for the probe that follows it come from
+  // registers. A first probe always has hi = lw[L], and after a resolved ID
+  // lo is mid or mid + 1, so its sum is registered as well.
+  tce_clock_gate u_gate_sum (
+    .clk       (clk),
+    .enable    (galloping | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  assign last_sum    = {1'b0, search_mid} + {1'b0, current_last[long_list]};
+  assign last_sum_up = {1'b0, search_mid} + {1'b0, current_last[long_list]} + 12'd1;
+
+  always_ff @(posedge sum_clk) begin
+    below_sum <= search_low + {1'b0, search_mid} - 12'd1;
+    above_sum <= {1'b0, search_mid} + {1'b0, search_high} + 12'd1;
+    if (probe_ready && resolved) begin
+      issue_sum <= probe_above ? last_sum_up : last_sum;
+    end else begin
+      issue_sum <= search_low + {1'b0, search_high};
+    end
+  end
 
   assign search_issue_first = galloping & (search_state == SEARCH_ISSUE) & ~low_over;
   assign search_issue_next  = probe_ready & ~resolved;
@@ -777,37 +839,27 @@ module tce_lane (
   // Slot ranges
   // ------------------------------------------------------------
 
-  logic [1:0]            remaining_none;
-  logic [1:0]            remaining_near;
   logic [1:0][6:0]       head_upper_up;
   logic [1:0][6:0]       next_upper_up;
   logic [1:0][15:0]      range_current;
-  logic [1:0][15:0]      range_next;
   logic [1:0][15:0][3:0] distance_current;
   logic [1:0][15:0][3:0] distance_next;
-  logic [1:0][15:0]      slot_wanted;
+  logic [1:0][15:0]      wanted_current;
+  logic [1:0][15:0]      wanted_next;
   logic [1:0][15:0][3:0] slot_distance;
   logic [1:0][15:0][7:0] slot_row;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      remaining_none[x] = remaining[x][11];
-      remaining_near[x] = remaining[x][10:4] == '0;
       head_upper_up[x]  = head[x][10:4] + 7'd1;
       next_upper_up[x]  = next_first[x][10:4] + 7'd1;
       for (int s = 0; s < 16; s++) begin
         distance_current[x][s] = 4'(s) - head[x][3:0];
         distance_next[x][s]    = 4'(s) - next_first[x][3:0];
 
-        range_current[x][s] = current_valid &
-                              current_stream[x] &
-                              ~remaining_none[x] &
-                              (~remaining_near[x] | (distance_current[x][s] <= remaining[x][3:0]));
-        range_next[x][s]    = ~range_current[x][s] &
-                              next_valid &
-                              next_stream[x] &
-                              next_range[x][s];
-        slot_wanted[x][s]   = slot_empty[x][s] & (range_current[x][s] | range_next[x][s]);
+        range_current[x][s]  = head_range[x][s];
+        wanted_current[x][s] = slot_empty[x][s] & range_current[x][s];
+        wanted_next[x][s]    = slot_empty[x][s] & ~range_current[x][s] & next_valid & next_range[x][s];
 
         if (range_current[x][s]) begin
           slot_distance[x][s] = distance_current[x][s];
@@ -834,33 +886,34 @@ module tce_lane (
 
   for (genvar b = 0; b < 8; b++) begin : g_offer
     tce_lane_offer u_offer (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .wanted        ({slot_wanted[1][b + 8],
-                       slot_wanted[1][b],
-                       slot_wanted[0][b + 8],
-                       slot_wanted[0][b]}),
-      .current       ({range_current[1][b + 8],
-                       range_current[1][b],
-                       range_current[0][b + 8],
-                       range_current[0][b]}),
-      .distance      ({slot_distance[1][b + 8],
-                       slot_distance[1][b],
-                       slot_distance[0][b + 8],
-                       slot_distance[0][b]}),
-      .row           ({slot_row[1][b + 8],
-                       slot_row[1][b],
-                       slot_row[0][b + 8],
-                       slot_row[0][b]}),
-      .switch_task   (switch_task),
-      .probe_here    (probe_here[b]),
-      .grant         (grant[b]),
-      .offer_valid   (offer_valid[b]),
-      .offer_row     (offer_row[8 * b +: 8]),
-      .offer_list    (offer_list[b]),
-      .slot_offered  (slot_offered[b]),
-      .granted_stale (granted_stale[b]),
-      .granted_next  (granted_next[b])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .wanted_current ({wanted_current[1][b + 8],
+                        wanted_current[1][b],
+                        wanted_current[0][b + 8],
+                        wanted_current[0][b]}),
+      .wanted_next    ({wanted_next[1][b + 8],
+                        wanted_next[1][b],
+                        wanted_next[0][b + 8],
+                        wanted_next[0][b]}),
+      .stream         (next_stream),
+      .distance       ({slot_distance[1][b + 8],
+                        slot_distance[1][b],
+                        slot_distance[0][b + 8],
+                        slot_distance[0][b]}),
+      .row            ({slot_row[1][b + 8],
+                        slot_row[1][b],
+                        slot_row[0][b + 8],
+                        slot_row[0][b]}),
+      .switch_task    (switch_task),
+      .probe_here     (probe_here[b]),
+      .grant          (grant[b]),
+      .offer_valid    (offer_valid[b]),
+      .offer_row      (offer_row[8 * b +: 8]),
+      .offer_list     (offer_list[b]),
+      .slot_offered   (slot_offered[b]),
+      .granted_stale  (granted_stale[b]),
+      .granted_next   (granted_next[b])
     );
   end
 
@@ -970,7 +1023,8 @@ module tce_lane (
       .write_slot   (flight_slot[2]),
       .write_data   (ret_data),
       .pop          (load[x]),
-      .head_slot    (head[x][3:0]),
+      .head_select  (head_select[x]),
+      .word_select  (head_word_select[x]),
       .switch_task  (switch_task),
       .slot_empty   (slot_empty[x]),
       .head_full    (head_full[x]),

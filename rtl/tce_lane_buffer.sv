@@ -4,26 +4,27 @@
 // ============================================================
 
 module tce_lane_buffer (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic [7:0]   grant,
-  input  logic [15:0]  slot_offered,
-  input  logic [7:0]   grant_stale,
-  input  logic [7:0]   grant_next,
+  input  logic [7:0]       grant,
+  input  logic [15:0]      slot_offered,
+  input  logic [7:0]       grant_stale,
+  input  logic [7:0]       grant_next,
 
-  input  logic         write_valid,
-  input  logic [3:0]   write_slot,
-  input  logic [127:0] write_data,
+  input  logic             write_valid,
+  input  logic [3:0]       write_slot,
+  input  logic [127:0]     write_data,
 
-  input  logic         pop,
-  input  logic [3:0]   head_slot,
-  input  logic         switch_task,
+  input  logic             pop,
+  input  logic [15:0]      head_select,
+  input  logic [1:0][15:0] word_select,
+  input  logic             switch_task,
 
-  output logic [15:0]  slot_empty,
-  output logic         head_full,
-  output logic [127:0] head_data
+  output logic [15:0]      slot_empty,
+  output logic             head_full,
+  output logic [127:0]     head_data
 );
 
   localparam logic [1:0] EMPTY   = 2'd0;
@@ -45,6 +46,7 @@ module tce_lane_buffer (
   logic [15:0]      owner_kept;
   logic [15:0]      owner_offered;
   logic [15:0]      write_here;
+  logic [15:0]      slot_full;
 
   // The grant arrives late in the cycle, so it only selects between two
   // states that are ready before it.
@@ -56,7 +58,7 @@ module tce_lane_buffer (
 
       if (write_here[s]) begin
         state_kept[s] = (state[s] == STALE) ? EMPTY : FULL;
-      end else if (pop && head_slot == 4'(s)) begin
+      end else if (pop && head_select[s]) begin
         state_kept[s] = EMPTY;
       end
 
@@ -120,11 +122,21 @@ module tce_lane_buffer (
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       slot_empty[s] = state[s] == EMPTY;
+      slot_full[s]  = state[s] == FULL;
     end
   end
 
   // A word of the next task can sit at the head of a list of length 0
-  assign head_full = state[head_slot] == FULL && !owner_next[head_slot];
-  assign head_data = data[head_slot];
+  assign head_full = |(head_select & slot_full & ~owner_next);
+
+  // Head read, one select copy for each half word
+  always_comb begin
+    head_data = '0;
+    for (int s = 0; s < 16; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        head_data[32 * p +: 32] = head_data[32 * p +: 32] | ({32{word_select[p / 2][s]}} & data[s][32 * p +: 32]);
+      end
+    end
+  end
 
 endmodule

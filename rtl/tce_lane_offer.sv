@@ -7,8 +7,9 @@ module tce_lane_offer (
   input  logic            clk,
   input  logic            rst_n,
 
-  input  logic [3:0]      wanted,
-  input  logic [3:0]      current,
+  input  logic [3:0]      wanted_current,
+  input  logic [3:0]      wanted_next,
+  input  logic [1:0]      stream,
   input  logic [3:0][3:0] distance,
   input  logic [3:0][7:0] row,
   input  logic            switch_task,
@@ -30,19 +31,44 @@ module tce_lane_offer (
   // Candidate order
   // ------------------------------------------------------------
 
-  logic [3:0][5:0] key;
-  logic [3:0][3:0] beaten_by;
+  // Each list picks its own best candidate first, and the lists are then
+  // compared. A list's stream flag for the next task comes late, so it only
+  // decides whether the list takes part in the second step.
+  function automatic logic [3:0] choose(
+    input logic [3:0]      current,
+    input logic [3:0]      next,
+    input logic [1:0]      list_stream,
+    input logic [3:0][3:0] slot_distance
+  );
+    logic [1:0]      list_current;
+    logic [1:0]      list_valid;
+    logic [1:0]      list_low;
+    logic [1:0][3:0] list_distance;
+    logic            low_nearer;
+    logic            first_a;
+    logic            pick_a;
+    logic            pick_b;
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      key[c] = {~current[c], distance[c], 1'(c >> 1)};
+    for (int x = 0; x < 2; x++) begin
+      low_nearer       = slot_distance[2 * x] < slot_distance[2 * x + 1];
+      list_current[x]  = current[2 * x] | current[2 * x + 1];
+      list_valid[x]    = list_current[x] | (list_stream[x] & (next[2 * x] | next[2 * x + 1]));
+      list_low[x]      = list_current[x] ? current[2 * x] & (~current[2 * x + 1] | low_nearer)
+                                         : next[2 * x]    & (~next[2 * x + 1]    | low_nearer);
+      list_distance[x] = list_low[x] ? slot_distance[2 * x] : slot_distance[2 * x + 1];
     end
-    for (int c = 0; c < 4; c++) begin
-      for (int d = 0; d < 4; d++) begin
-        beaten_by[c][d] = (c != d) && (key[d] < key[c]);
-      end
+
+    // A wins a tie
+    if (list_current[0] != list_current[1]) begin
+      first_a = list_current[0];
+    end else begin
+      first_a = list_distance[0] <= list_distance[1];
     end
-  end
+
+    pick_a = list_valid[0] & (~list_valid[1] | first_a);
+    pick_b = list_valid[1] & ~pick_a;
+    choose = {pick_b & ~list_low[1], pick_b & list_low[1], pick_a & ~list_low[0], pick_a & list_low[0]};
+  endfunction
 
   // ------------------------------------------------------------
   // Best candidate, with and without the offered one
@@ -51,7 +77,6 @@ module tce_lane_offer (
   logic            offer_next;
   logic            offer_ended;
   logic [3:0]      offered;
-  logic [3:0]      wanted_rest;
   logic [3:0]      pick_all;
   logic [3:0]      pick_rest;
   logic [7:0]      row_all;
@@ -67,14 +92,8 @@ module tce_lane_offer (
     end
   end
 
-  assign wanted_rest = wanted & ~offered;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      pick_all[c]  = wanted[c]      & ~|(wanted      & beaten_by[c]);
-      pick_rest[c] = wanted_rest[c] & ~|(wanted_rest & beaten_by[c]);
-    end
-  end
+  assign pick_all  = choose(wanted_current, wanted_next, stream, distance);
+  assign pick_rest = choose(wanted_current & ~offered, wanted_next & ~offered, stream, distance);
 
   always_comb begin
     row_all      = '0;
@@ -88,8 +107,8 @@ module tce_lane_offer (
       row_rest     = row_rest     | ({8{pick_rest[c]}} & row[c]);
       list_all     = list_all     | (pick_all[c]  & (c >= 2));
       list_rest    = list_rest    | (pick_rest[c] & (c >= 2));
-      current_all  = current_all  | (pick_all[c]  & current[c]);
-      current_rest = current_rest | (pick_rest[c] & current[c]);
+      current_all  = current_all  | (pick_all[c]  & wanted_current[c]);
+      current_rest = current_rest | (pick_rest[c] & wanted_current[c]);
     end
   end
 
@@ -111,8 +130,8 @@ module tce_lane_offer (
   logic       ended_granted;
 
   assign stream_ok       = offer_valid & ~probe_here;
-  assign valid_all       = |wanted;
-  assign valid_granted   = stream_ok ? |wanted_rest : valid_all;
+  assign valid_all       = |pick_all;
+  assign valid_granted   = stream_ok ? |pick_rest : valid_all;
   assign row_granted     = stream_ok ? row_rest     : row_all;
   assign list_granted    = stream_ok ? list_rest    : list_all;
   assign current_granted = stream_ok ? current_rest : current_all;
