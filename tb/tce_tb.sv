@@ -141,7 +141,7 @@ module tce_tb;
       period_ns = 0.851;
     end
     if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
-      watchdog_us = 600;
+      watchdog_us = 100;
     end
     void'($urandom(seed));
 

@@ -52,6 +52,8 @@ package tce_tb_apb_master_pkg;
     // ----------------------------------------------------------
 
     task run();
+      vif.apb_psel    = 1'b0;
+      vif.apb_penable = 1'b0;
       fork
         forever begin
           @(negedge vif.presetn);

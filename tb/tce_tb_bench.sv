@@ -171,12 +171,6 @@ package tce_tb_bench_pkg;
     task run();
       fork
         forever begin
-          @(posedge vif.rst_n);
-          cycles_since_release = 0;
-          early_ready_reported = 1'b0;
-          release_edges.delete();
-        end
-        forever begin
           @(posedge vif.pclk);
           if (release_edges.size() < 8) begin
             release_edges.push_back($realtime);
@@ -595,8 +589,15 @@ package tce_tb_bench_pkg;
 
     // The design's reset pins follow these through an event, because the
     // simulator does not wake the design's asynchronous reset inputs on a
-    // write through the virtual interface alone.
+    // write through the virtual interface alone. The release history is
+    // cleared here, not by a monitor, so that an access begun in the same
+    // time step already sees it.
     function void drive_resets(input logic core, input logic apb);
+      if (core && !vif.rst_n) begin
+        cycles_since_release = 0;
+        early_ready_reported = 1'b0;
+        release_edges.delete();
+      end
       vif.rst_n   = core;
       vif.presetn = apb;
       -> vif.reset_change;

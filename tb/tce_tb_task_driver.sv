@@ -52,6 +52,7 @@ package tce_tb_task_driver_pkg;
     // ----------------------------------------------------------
 
     task run();
+      vif.task_valid = 1'b0;
       fork
         forever begin
           @(posedge vif.clk);

@@ -3,6 +3,21 @@
 // Test sequences of the top-level testbench
 // ============================================================
 
+// Review findings by run
+//   R1  workload
+//   R2  counts
+//   R3  counts
+//   R4  workload
+//   R5  reset_core
+//   R6  reset_core
+//   R7  reset_both, reset_core, apb
+//   R8  workload
+//   R9  counts
+//   R10 workload, apb
+//   S1  reset_core
+//   S2  workload
+//   S3  reset_both, reset_core, counts
+
 package tce_tb_tests_pkg;
 
   import tce_engine_pkg::*;
@@ -365,6 +380,8 @@ package tce_tb_tests_pkg;
         note($sformatf("tasks at gallop ratio %0d done", ratios[round]));
       end
 
+      refill_under_probes();
+
       // Task checks with merge only
       reg_write(REG_GALLOP_RATIO, 32'd0);
       clean = make_descriptor(0, 256, 1);
@@ -418,6 +435,53 @@ package tce_tb_tests_pkg;
       check_counters();
 
       drain_check(100);
+    endtask
+
+    // A region of slice 2 read, then filled again while other lanes gallop, and read by
+    // tasks sent as soon as FILL_CTRL.BUSY is seen low. Both lists end in the last beat.
+    task refill_under_probes();
+      logic [31:0] long_ids  [$];
+      logic [31:0] short_ids [$];
+      logic [31:0] merge_ids [$];
+      logic [31:0] desc_short;
+      logic [31:0] desc_merge;
+      logic [31:0] desc_long;
+
+      desc_short = make_descriptor(4096, 4, 2);
+      desc_merge = make_descriptor(4101, 100, 2);
+      desc_long  = make_descriptor(4208, 400, 2);
+      reg_update(REG_GALLOP_RATIO, 32'(model.gallop_ratio), 32'd4);
+
+      for (int version = 0; version < 2; version++) begin
+        arithmetic_list(long_ids, 400, 32'(20 + version * 7), 9 + version * 2);
+        short_ids = '{long_ids[0], long_ids[200] + 32'(version), long_ids[398], long_ids[399]};
+        merge_ids.delete();
+        for (int index = 0; index < 100; index++) begin
+          merge_ids.push_back(long_ids[index * 4 + 3] + 32'(index % 3 == 1));
+        end
+        stage_list(2, 4096, short_ids);
+        stage_list(2, 4101, merge_ids);
+        stage_list(2, 4208, long_ids);
+
+        // Searches on the other lists of the slice probe through the refill. The address
+        // registers already hold the refill, so only FILL_CTRL.GO is written.
+        if (version == 1) begin
+          for (int short_number = 1; short_number <= 3; short_number++) begin
+            for (int long_first = 0; long_first < 18; long_first += 6) begin
+              task_driver.push(list_task(2, long_first + short_number, long_first, take_vertex(), take_vertex()));
+            end
+          end
+          wait_clk(30);
+        end
+        fill(2, 256, 32, image_address(2, 256, 9));
+
+        // Galloping both ways round, and a merge at the ratio boundary
+        task_driver.push(make_task(take_vertex(), take_vertex(), desc_short, desc_long));
+        task_driver.push(make_task(take_vertex(), take_vertex(), desc_long, desc_short));
+        task_driver.push(make_task(take_vertex(), take_vertex(), desc_merge, desc_long));
+        wait_tasks_done();
+      end
+      note("refill under probes done");
     endtask
 
     // ----------------------------------------------------------
