@@ -13,7 +13,7 @@ SIGNOFF := signoff run
 CHECK   := openroad -no_splash -exit
 
 .PHONY: help ci bench lane-bench cycle-model xprop mutants \
-        early-slice early-top check-floorplan check-floorplan-faults signoff
+        early-slice early-top check-floorplan check-floorplan-faults scan scan-faults signoff
 
 help:
 	@echo "make ci               the checks that CI runs"
@@ -72,6 +72,20 @@ check-floorplan-faults:
 	  $(CHECK) scripts/check_floorplan.tcl
 	! CHECK_CONFIG=tests/cases/check_floorplan/top_layer_m6.mk CHECK_STAGE=place CHECK_DEF=$(TOP_PLACED_DEF) \
 	  CHECK_SLICE_LEF=$(SLICE_LEF) $(CHECK) scripts/check_floorplan_top.tcl
+
+SCAN_SLICE_DEF ?= $(BUILD)/tce_slice/final/tce_slice.def
+SCAN_TOP_DEF   ?= $(BUILD)/tce_top/final/tce_top.def
+
+scan:
+	BUILD_DIR=$(BUILD)/scan-sim bash scripts/check_scan.sh slice $(SCAN_SLICE_DEF)
+	BUILD_DIR=$(BUILD)/scan-sim bash scripts/check_scan.sh top $(SCAN_TOP_DEF)
+
+# Each kept fault must break its chain, and nothing else may end the run
+scan-faults:
+	for fault in tests/faults/scan_*.tcl; do \
+	  BUILD_DIR=$(BUILD)/scan-sim bash scripts/check_scan.sh --fault $$fault slice $(SCAN_SLICE_DEF); \
+	  test $$? -eq 1 || exit 1; \
+	done
 
 # ------------------------------------------------------------
 # Continuous integration
