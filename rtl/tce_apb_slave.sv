@@ -9,7 +9,9 @@ module tce_apb_slave (
   input  logic        scan_en,
 
   input  logic        psel,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic        penable,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        pwrite,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] paddr,
@@ -70,7 +72,9 @@ module tce_apb_slave (
   logic   start;
   logic   capture_clk;
 
-  assign start = (state == IDLE) && psel && !penable;
+  // An access phase seen in IDLE also starts an access, because a setup
+  // phase sampled while the reset synchronizer still held the slave is lost.
+  assign start = (state == IDLE) && psel;
 
   tce_clock_gate u_capture_gate (
     .clk       (pclk),
