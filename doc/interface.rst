@@ -80,7 +80,7 @@ Offset   Name                   Access  Reset    Fields
                                                  ``PERF_CLEAR`` (write 1 clears
                                                  the performance counters,
                                                  reads 0)
-0x008    ``STATUS``             RO      1        0 ``INIT`` (count clear sweep
+0x008    ``STATUS``             RO      0x9      0 ``INIT`` (count clear sweep
                                                  running), 1 ``DRAIN``, 2
                                                  ``FILL``, 3 ``IDLE``
 0x00C    ``GALLOP_RATIO``       RW      0        3:0 ratio, 0 disables galloping
@@ -123,7 +123,9 @@ Offset   Name                   Access  Reset    Fields
                                                  holds a task
 =======  =====================  ======  =======  =================================
 
-RC registers are read-only counters that any write clears. They saturate at
+``STATUS`` reads 0x9 (``INIT`` and ``IDLE``) after a reset and 0x8 once the
+clear sweep ends, about 2,048 ``clk`` cycles later. RC registers are
+read-only counters that any write clears. They saturate at
 0xFFFF_FFFF. A ``FILL_CTRL.GO`` with ``FILL_BEATS`` of 0, with first beat plus
 beats above 512, or while ``BUSY`` is 1, is ignored and sets ``REJECT``.
 Writing ``ECC_INJECT_HI`` with bit 31 set arms the injection: the mask is
@@ -151,8 +153,8 @@ two updates of one vertex in flight         both are applied; the later reads
 updates during a drain                      held until the drain ends; the
                                             drain reports the counts before it
 APB access during a core reset              PSLVERR, no effect
-APB access and core reset released          PSLVERR in the first two ``pclk``
-                                            cycles, then normal
+APB access and core reset released          PSLVERR possible at the first three
+                                            ``pclk`` edges, then normal
 fill into a bank that lanes read            the order of the fill's writes and
                                             the lanes' reads is free; a task
                                             that reads a region being filled

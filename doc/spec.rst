@@ -655,9 +655,13 @@ at 1, and discards R beats until the owed count is zero; no new AR is issued
 before then. Both sides of the AXI port therefore see every handshake alike.
 
 An APB access while the core is in reset, as seen through a synchronizer in
-``pclk``, completes with PSLVERR and has no effect. An access that begins in
-the first two ``pclk`` cycles after the core's reset ends may also complete
-with PSLVERR.
+``pclk``, completes with PSLVERR and has no effect. The core leaves reset on
+the fifth ``clk`` edge after ``rst_n`` rises, and the APB slave sees that two
+``pclk`` edges later, so an access whose setup phase is sampled at one of the
+first three rising ``pclk`` edges after ``rst_n`` rises may also complete with
+PSLVERR. From the fourth edge on, it completes normally. An access whose
+setup phase falls in the first two ``pclk`` cycles after ``presetn`` rises is
+taken from its access phase with one wait state.
 
 7.3 Scan and clock gating
 -------------------------

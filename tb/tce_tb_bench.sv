@@ -293,7 +293,7 @@ package tce_tb_bench_pkg;
     function void judge_error(input bit error, input bit write, input logic [11:0] address);
       int edge_index;
       edge_index = begin_edge_after_release();
-      if (error && edge_index > 2) begin
+      if (error && edge_index > 3) begin
         fail($sformatf("PSLVERR on %s of 0x%03h, begun %0d pclk cycles after the core reset",
                        write ? "write" : "read", address, edge_index));
       end

@@ -690,9 +690,9 @@ package tce_tb_tests_pkg;
       power_on_reset();
       start_checks();
       read_status(status);
-      if (status != STATUS_INIT) begin
+      if (status != (STATUS_INIT | STATUS_IDLE)) begin
         fail($sformatf("STATUS 0x%08h in the first access after reset, expected the reset value 0x%08h",
-                       status, STATUS_INIT));
+                       status, STATUS_INIT | STATUS_IDLE));
       end
 
       // Reset values, read while the clear sweep runs
@@ -815,7 +815,7 @@ package tce_tb_tests_pkg;
         edge_index = begin_edge_after_release();
         if (aborted) begin
           fail($sformatf("%s after the core reset aborted", access_name(write)));
-        end else if (error && edge_index > 2) begin
+        end else if (error && edge_index > 3) begin
           fail($sformatf("PSLVERR on a %s begun in pclk cycle %0d after the core reset", access_name(write),
                          edge_index));
         end else if (!error && !write && data != 0) begin
