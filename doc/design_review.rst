@@ -17,7 +17,7 @@ limits, errors and mode changes, and recomputed its budgets. The second took
 the reset, fill and count-store cases below. Each finding is listed in the
 following table with the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The status says whether
-that test exists and passes on the current design.
+that test exists and passes on the design at the commit of this table.
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +33,12 @@ that test exists and passes on the current design.
      - Eight lanes that each request only their next word reach 5.25 banks
        per cycle, about 2.75 IDs per lane-cycle against a goal of 3.6.
      - high
-     - Eight-slot prefetch buffers per list with slot equal to bank,
-       requests for any missing word with a rotating start bank, next-task
-       lookahead (section 4.6 of the specification).
-     - cycle model figure; bench ``test=workload`` figure
-     - open
+     - Sixteen prefetch slots per list, two per bank, an offer for every
+       wanted bank, banks that propose and lanes that accept one proposal,
+       and next-task lookahead (specification, sections 4.5 to 4.7). A first
+       fix with one offer per lane and eight slots reached only 2.67.
+     - cycle model (3.82 at four lanes); bench ``test=workload`` (3.965)
+     - covered
    * - R2
      - Triangle {100, 9000, 9001}: rejecting tasks with an endpoint outside
        the window drains vertex 100 as 0 in every pass.
@@ -45,15 +46,15 @@ that test exists and passes on the current design.
      - Each endpoint inside the window is updated, the other is dropped and
        counted; only a task with no endpoint inside is rejected.
      - bench ``test=counts``
-     - open
+     - covered
    * - R3
      - The platform's macro models OR a write into the old word, so a row
        written 1 then 2 reads 3.
      - high
      - The project's own macro models with a plain write, named as the
        macros' models; read data used only in the cycle after the access.
-     - bench ``test=counts`` (a vertex updated twice)
-     - open
+     - bench ``test=counts``
+     - covered
    * - R4
      - B = {7, 20, 41} at offsets 5 to 7 shares word 1 with ID 30 of another
        list; A = {9, 20, 30, 41} counts 3 instead of 2 if only trailing IDs
@@ -61,8 +62,8 @@ that test exists and passes on the current design.
      - high
      - IDs below the start offset in the first word are masked as well as
        those past the end, in windows and probes.
-     - lane bench; bench ``test=gallop``
-     - open
+     - lane bench; bench ``test=workload``
+     - covered
    * - R5
      - A core reset after 4 of 16 beats: the 12 owed beats are written into
        the next fill's slice after release.
@@ -71,22 +72,23 @@ that test exists and passes on the current design.
        power-on; owed beats are discarded and no AR is issued until it is
        zero.
      - bench ``test=reset_core``
-     - open
+     - covered
    * - R6
      - A core reset with 7 tasks queued leaves the gated pointers unchanged,
        and the queue sends stale tasks after release.
      - high
      - Every clock gate opens while its domain's reset is asserted.
-     - four-state simulation after reset; bench ``test=reset_core``
-     - open
+     - four-state reset check; bench ``test=reset_core``
+     - covered
    * - R7
      - From a random power-up state ``axi_arvalid`` may be 1 at the first
        edge; a task taken as ``rst_n`` falls is dropped.
      - high
      - Handshake outputs are ANDed with their reset synchronizer output,
        bounded by a maximum delay with its reason.
-     - bench ``test=reset_both``; constraint check in sign-off
-     - open
+     - bench ``test=reset_both``, ``test=reset_core``, ``test=apb``; a task
+       taken in the cycle that ``rst_n`` falls is not yet tested
+     - partly covered
    * - R8
      - Single-port queue macros move 0.5 tasks per cycle when written and
        read together, and the workload was undefined.
@@ -94,30 +96,30 @@ that test exists and passes on the current design.
      - Queue rates and the bypass are stated (section 5.2); the workload is
        fixed (section 8.2).
      - bench ``test=workload``
-     - open
+     - covered
    * - R9
      - A count with two flipped bits is updated and written back with fresh
        check bits, and drains clean.
      - medium
      - A double error is written back as the poison codeword, never
        forwarded, recorded, and drained as all ones.
-     - bench ``test=ecc``
-     - open
+     - bench ``test=counts``
+     - covered
    * - R10
      - Start 8,100 with length 200 wraps the word address, and a descriptor
        with bit 30 set is accepted.
      - medium
      - Start plus length above 8,192 and non-zero bits 31:28 are rejected,
        each with its own counter.
-     - bench ``test=checks``
-     - open
+     - bench ``test=workload``, ``test=apb``
+     - covered
    * - R11
      - The plan's 62% of free area reads 69% as the tools count it.
      - medium
      - Utilization is counted as the tools count it (cells, taps and macros
        over the core), and the outlines are derived again.
-     - floorplan check in CI
-     - open
+     - floorplan check of the placed slice
+     - covered
    * - R12
      - The top's M9 mesh with bumps 50 um apart drops 2.4 to 5.1% against a
        2% share.
@@ -125,16 +127,16 @@ that test exists and passes on the current design.
      - 0.5% for the slice fed where the top's M7 straps cross its pins, 2.5%
        for the top, bumps about 40 um apart per rail.
      - sign-off ``ir`` at both levels
-     - open
+     - open, not run
    * - R13
      - Only M6 crosses the keep-out east to west, 625 tracks against about
        880 signals.
      - medium
-     - The fill bus on M6 above the keep-out, one broadcast task bus, the east
-       slices' results merged east of it, no slice pins or top M6 straps
+     - The fill bus on M6 above the keep-out, one broadcast task bus, the
+       east slices' results merged east of it, no slice pins or top M6 straps
        beside or across it.
      - top global-route congestion
-     - open
+     - seen on a stand-in slice only
    * - S1
      - The router retires an R beat that the fill unit saw refused, because
        ``axi_rready`` fell asynchronously with ``rst_n`` 200 ps before an
@@ -145,7 +147,7 @@ that test exists and passes on the current design.
        through a core reset alone, so both sides see every handshake at a
        clock edge; a pending ``axi_arvalid`` is held until ``axi_arready``.
      - bench ``test=reset_core``
-     - open
+     - covered
    * - S2
      - A task that gallops on a list just filled can probe the bank before
        the list's last word, still queued behind probes, is written.
@@ -153,13 +155,14 @@ that test exists and passes on the current design.
      - A fill is complete only when the slice has acknowledged every beat as
        written; tasks on a list wait for that, and a region is refilled only
        when idle (section 3.7).
-     - bench ``test=fill``
-     - open
+     - bench ``test=workload`` (refill under probes)
+     - covered
    * - S3
-     - The count banks power up random, so most vertices are poisoned at their
-       first update, and a core reset in mid-pass leaves partial totals.
+     - The count banks power up random, so most vertices are poisoned at
+       their first update, and a core reset in mid-pass leaves partial
+       totals.
      - medium
      - After every core reset the accumulator writes the zero codeword to all
        rows before ``task_ready`` rises; the macro models start random.
-     - bench ``test=reset_both``
-     - open
+     - bench ``test=reset_both``, ``test=reset_core``, ``test=counts``
+     - covered
