@@ -27,9 +27,11 @@ set_timing_derate -late  1.10 -cell_delay $memories
 # Drivers and loads
 # ------------------------------------------------------------
 
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-set_load 5  [get_ports -filter "direction == output" axi_*]
+set_load 10               [delete_from_list [all_outputs] $axi_outputs]
+set_load $axi_output_load $axi_outputs
 
 # ------------------------------------------------------------
 # Core clock interfaces
@@ -55,12 +57,11 @@ set_output_delay {*}$core -max 425 $count_out
 set_output_delay {*}$core -min 0   $count_out
 
 # AXI4 read channel
-set axi_in  [get_ports -filter "direction == input"  axi_*]
-set axi_out [get_ports -filter "direction == output" axi_*]
+set axi_in  [get_ports -filter "direction == input" axi_*]
 set_input_delay  {*}$core -max 340 $axi_in
 set_input_delay  {*}$core -min 0   $axi_in
-set_output_delay {*}$core -max 340 $axi_out
-set_output_delay {*}$core -min 0   $axi_out
+set_output_delay {*}$core -max 340 $axi_outputs
+set_output_delay {*}$core -min 0   $axi_outputs
 
 # ------------------------------------------------------------
 # APB clock interface
@@ -80,10 +81,12 @@ set_output_delay {*}$apb -min 0    $apb_out
 
 # Chains 0 to 34 shift on clk and chain 35 on pclk, each given a fifth of
 # its period outside.
+set core_period   [get_property [get_clocks clk]  period]
+set apb_period    [get_property [get_clocks pclk] period]
 set core_scan_in  [delete_from_list [get_ports scan_in[*]]  [get_ports scan_in[35]]]
 set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[35]]]
-set core_share    [expr {0.20 * [get_property [get_clocks clk]  period]}]
-set apb_share     [expr {0.20 * [get_property [get_clocks pclk] period]}]
+set core_share    [expr {0.20 * $core_period}]
+set apb_share     [expr {0.20 * $apb_period}]
 
 set_input_delay  {*}$core -max $core_share $core_scan_in
 set_input_delay  {*}$core -min 0           $core_scan_in
@@ -108,7 +111,7 @@ set resets [get_ports {rst_n presetn}]
 # The reset pins are asynchronous and are released through synchronizers, so
 # only their assertion is bounded, to one core period, to reach every
 # synchronizer and bypass in the same cycle.
-set_max_delay 851 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 
 # The release is retimed in each domain, so hold from the reset pins has no
 # meaning.
@@ -118,15 +121,15 @@ set_false_path -hold -from $resets
 # which falls with rst_n before any clock edge. The partner samples them at
 # its next edge, so the path gets one period, from which the timer takes the
 # port's output budget.
-set_max_delay 851 -from [get_ports rst_n] -to [get_ports {task_ready count_valid}]
+set_max_delay $core_period -from [get_ports rst_n] -to [get_ports {task_ready count_valid}]
 
 # axi_arvalid and axi_rready are ANDed with the power-on synchronizer output,
 # which either reset pin can clear, and are bounded alike.
-set_max_delay 851 -from $resets -to [get_ports {axi_arvalid axi_rready}]
+set_max_delay $core_period -from $resets -to [get_ports {axi_arvalid axi_rready}]
 
 # apb_pready is ANDed with the presetn synchronizer output and gets one APB
 # period.
-set_max_delay 10000 -from [get_ports presetn] -to [get_ports apb_pready]
+set_max_delay $apb_period -from [get_ports presetn] -to [get_ports apb_pready]
 
 # ------------------------------------------------------------
 # Clock-domain crossings
@@ -135,12 +138,12 @@ set_max_delay 10000 -from [get_ports presetn] -to [get_ports apb_pready]
 # The APB request into the core register file passes a two-flop synchronizer,
 # and its address and data are held until the acknowledge returns. The bits
 # of one crossing must land within one core period of each other, so the path
-# is bounded to 851 ps without clock latency.
-set_max_delay 851 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# is bounded to one core period without clock latency.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # The acknowledge and read data return to pclk the same way, and are bounded
 # alike.
-set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # The clocks are asynchronous and every crossing is resampled by a
 # synchronizer, so hold between them has no meaning.

@@ -18,4 +18,11 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 # enable and the reset bypass and repairs hold on the shift paths at the
 # functional period. Sign-off times each mode with its own case analysis.
 
+# ------------------------------------------------------------
+# Loads
+# ------------------------------------------------------------
+
+# AXI outputs drive the NoC router's 5 fF.
+set axi_output_load 5
+
 source constraints/tce_top_common.sdc

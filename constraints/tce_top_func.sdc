@@ -20,4 +20,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Functional mode holds test mode low, so the reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
 
+# ------------------------------------------------------------
+# Loads
+# ------------------------------------------------------------
+
+# AXI outputs drive the NoC router's 5 fF.
+set axi_output_load 5
+
 source constraints/tce_top_common.sdc

@@ -20,4 +20,11 @@ set_case_analysis 1 [get_ports scan_en]
 # Scan shift holds test mode high, so each reset synchronizer passes its pin.
 set_case_analysis 1 [get_ports test_mode]
 
+# ------------------------------------------------------------
+# Loads
+# ------------------------------------------------------------
+
+# In shift the AXI outputs are held to the 10 fF of every other port.
+set axi_output_load 10
+
 source constraints/tce_top_common.sdc

@@ -1,7 +1,7 @@
 ..
    ============================================================
    floorplan.rst
-   Engine top floorplan and power grid
+   Engine top floorplan, scan, clock and power grid
    ============================================================
 
 ==========================
@@ -17,8 +17,8 @@ a horizontal spine runs east from the column between two rows of slices.
 ``u_slice3`` below it, and all slice pin edges face the spine. Every size
 below follows from the slice abstract and the settings of the top's flow,
 so a new slice outline gives a new die when the flow is run again. The
-slice figures are those of the planned 245 x 154 um slice until the placed
-slice supplies its abstract, and are estimates until then.
+figures are those of the routed four-lane slice, 264.708 x 168.480 um at
+62% utilization, with its abstract and timing views.
 
 The die height is the two slice rows, the spine and a margin of 2.16 um
 (8 rows) on each side. The spine is 70 um rounded up to whole rows. The
@@ -29,43 +29,52 @@ outline figures are listed in the following table.
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Slice                           245.052 x 153.900 um (570 rows)
-Spine                           70.200 um (260 rows), y 156.060 to 226.260
-Die height                      2 x 2.16 + 2 x 153.900 + 70.200 = 382.320 um
-Die width                       1.6 x 382.320 = 611.712 um
-West column                     611.712 - 4.32 - 2 x 245.052 - 12, rounded
-                                down, 105.264 um
-Channel between row slices      11.988 um (12 um rounded down to the M5
+Slice                           264.708 x 168.480 um (624 rows)
+Spine                           70.200 um (260 rows), y 170.640 to 240.840
+Die height                      2 x 2.16 + 2 x 168.480 + 70.200 = 411.480 um
+West column                     1.6 x 411.480 - 4.32 - 2 x 264.708 - 12,
+                                rounded down, 112.608 um
+Channel between row slices      11.964 um (12 um rounded down to the M5
                                 pitch at the east slice)
-Core                            (2.160, 2.160) to (609.552, 380.160) um
+Core                            (2.160, 2.160) to (656.154, 409.320) um, the
+                                east edge rounded up to whole sites
+Die width                       656.154 + 2.160 = 658.314 um (1.600:1)
 ==============================  ==============================================
+
+Utilization is counted as sign-off counts it, cells, taps and macros over
+the core (266,280 um2). The slices and SRAMs take 193,344 um2, so the
+top's own cells weigh little. The scan netlist at the floorplan gives
+73.8%, the placed top 74.3% and the routed top 74.5%, of which 5,156 um2
+are cells and taps.
 
 2 West column
 =============
 
 The four count banks (20.33 x 166.6 um) stand upright side by side at the
 top of the column, in two back-to-back pairs. The bank pins lie on one long
-edge, so each pair faces a channel of about 8.9 um with its pin edges. The
-banks are turned upside down (R180 and MX), which brings their address and
+edge, so each pair faces a channel of 12.6 um with its pin edges. The banks
+are turned upside down (R180 and MX), which brings their address and
 control pins, at the top of the macro, down to the spine end of the column,
-where the accumulator takes the results. The two task queue macros (16.72 x
-42 um) face each other across the same channel width near the west edge,
-with their tops level with the bottom of the spine, beside the task pins.
-The macro placement is listed in the following table.
+where the accumulator takes the results. Back-to-back banks stand at least
+0.072 um apart, because their M4 obstructions count as wide metal. The two
+task queue macros (16.72 x 42 um) face each other across the same channel
+width near the west edge, with their tops level with the bottom of the
+spine, beside the task pins. The macro placement is listed in the following
+table.
 
 ==================================  ======  =====================  =======
 Instance                            Orient  Lower left (um)        Master
 ==================================  ======  =====================  =======
-``u_count_acc.g_bank[0].u_bank``    R180    (4.176, 211.424)       2048x39
-``u_count_acc.g_bank[1].u_bank``    MX      (33.408, 211.424)      2048x39
-``u_count_acc.g_bank[2].u_bank``    R180    (53.760, 211.424)      2048x39
-``u_count_acc.g_bank[3].u_bank``    MX      (82.992, 211.424)      2048x39
-``u_task_queue.u_high``             MY      (4.176, 113.952)       256x64
-``u_task_queue.u_low``              R0      (29.808, 113.952)      256x64
+``u_count_acc.g_bank[0].u_bank``    R180    (4.176, 240.608)       2048x39
+``u_count_acc.g_bank[1].u_bank``    MX      (37.104, 240.608)      2048x39
+``u_count_acc.g_bank[2].u_bank``    R180    (57.552, 240.608)      2048x39
+``u_count_acc.g_bank[3].u_bank``    MX      (90.480, 240.608)      2048x39
+``u_task_queue.u_high``             MY      (4.176, 128.544)       256x64
+``u_task_queue.u_low``              R0      (33.504, 128.544)      256x64
 ==================================  ======  =====================  =======
 
 Every macro keeps a 2 um halo free of rows, so the space between the last
-bank and ``u_slice0`` is 4.1 um.
+bank and ``u_slice0`` is 4.0 um.
 
 3 Slices
 ========
@@ -76,10 +85,10 @@ name. The placement is listed in the following table.
 ============  ======  =====================  =====================
 Instance      Orient  Lower left (um)        Pin edge
 ============  ======  =====================  =====================
-``u_slice0``  R0      (107.424, 226.260)     south, on the spine
-``u_slice1``  R0      (364.464, 226.260)     south, on the spine
-``u_slice2``  MX      (107.424, 2.160)       north, on the spine
-``u_slice3``  MX      (364.464, 2.160)       north, on the spine
+``u_slice0``  R0      (114.768, 240.840)     south, on the spine
+``u_slice1``  R0      (391.440, 240.840)     south, on the spine
+``u_slice2``  MX      (114.768, 2.160)       north, on the spine
+``u_slice3``  MX      (391.440, 2.160)       north, on the spine
 ============  ======  =====================  =====================
 
 The channel between the two slices of a row is the only channel between
@@ -89,10 +98,12 @@ partitions.
 ==========
 
 The 40 x 40 um keep-out is centred on the spine at the slice channel. Its
-centre is at x = 107.424 + 245.052 + 11.988 / 2 = 358.470 um, which is 52.6
-um east of the die centre (305.856 um), half the west column's width. The
-box runs from (338.470, 171.160) to (378.470, 211.160) um, so the strips of
-spine above and below it are 15.1 um high.
+centre is at x = 114.768 + 264.708 + 11.964 / 2 = 385.458 um, which is 56.3
+um east of the die centre (329.157 um), half the west column's width. The
+box runs from (365.458, 185.740) to (405.458, 225.740) um, so the strips of
+spine above and below it are 15.1 um high. The slice pins keep 25 um from
+both ends of each pin edge, so the nearest pins of ``u_slice0`` and
+``u_slice1`` stand 11.0 um west and 11.0 um east of the box.
 
 The keep-out holds a placement blockage and routing blockages on M1 to M4.
 The rows that cross it are cut at its edges, so that no tap, filler or cell
@@ -119,13 +130,13 @@ The placement regions are listed in the following table.
 =================  =============  ==================  ======================
 Region             Members        x (um)              y (um)
 =================  =============  ==================  ======================
-entry              beat, bus and  107.4 to 147.4      158.1 to 224.3
+entry              beat, bus and  114.8 to 154.8      172.6 to 238.8
                    result queue
                    registers
-trunk              u_spine_trunk  262.8 to 302.8      158.1 to 180.1 and
-                                                      202.2 to 224.3
-west               u_spine_west   147.4 to 336.5      180.1 to 202.2
-east               u_spine_east   418.1 to 458.1      158.1 to 224.3
+trunk              u_spine_trunk  280.2 to 320.2      172.6 to 194.7 and
+                                                      216.8 to 238.8
+west               u_spine_west   154.8 to 354.5      194.7 to 216.8
+east               u_spine_east   445.7 to 485.7      172.6 to 238.8
 =================  =============  ==================  ======================
 
 The regions are inclusive, so other cells may share their area. A hop can
@@ -140,22 +151,97 @@ Every signal pin is on the west or the south edge, and the north and east
 edges are closed to pins. West pins use M4 and M6, south pins M5 and M7.
 The pin edges are listed in the following table.
 
-======  ===================  ================================================
-Edge    Span (um)            Ports
-======  ===================  ================================================
-west    y 2.16 to 42.16      ``rst_n``
-west    y 42.16 to 156.06    ``task_*``, ``apb_*``, ``pclk``, ``presetn``
-west    y 156.06 to 191.16   ``clk``
-west    y 191.16 to 226.26   ``count_*``
-south   x 2.16 to 42.16      ``axi_arvalid``, ``axi_rready``
-south   x 42.16 to 107.42    other ``axi_*``, ``scan_*``, ``test_mode``
-======  ===================  ================================================
+======  ====================  ===============================================
+Edge    Span (um)             Ports
+======  ====================  ===============================================
+west    y 2.16 to 170.64      ``task_*``, ``apb_*``, ``pclk``, ``presetn``
+west    y 170.64 to 205.74    ``clk``, ``rst_n``
+west    y 205.74 to 240.84    ``count_*``
+south   x 2.16 to 42.16       ``axi_arvalid``, ``axi_rready``
+south   x 42.16 to 114.77     other ``axi_*``, ``scan_en``, ``test_mode``,
+                              chains 32 to 35
+south   x 153.0 to 341.3      chains of ``u_slice0`` and ``u_slice2``
+south   x 429.6 to 618.0      chains of ``u_slice1`` and ``u_slice3``
+======  ====================  ===============================================
 
-The core reset gates ``axi_arvalid`` and ``axi_rready`` directly, so it
-enters at the south-west corner beside them. The clock enters at the spine,
-where its tree starts.
+The clock and the core reset enter at the spine, where the tree starts and
+the reset synchronizers stand. The power-on synchronizer gates
+``axi_arvalid`` and ``axi_rready`` directly, so they leave at the south
+corner nearest to it. Each slice chain's ports are placed on M7 below the
+slice pins that they serve, so that their wires run straight north over
+the lower slice. The ports of an upper slice sit one M7 track east of those
+of the lower slice below it, whose pins have the same x. The nearest rows
+to these ports lie in the slice channel, so their port buffers are placed
+on the south side of the spine straight above the port, and the port nets
+are kept from repair. With the buffers beside an upper slice's pins, the
+longer port net broke the slew limit at SS.
 
-7 Power grid
+7 Scan chains
+=============
+
+Chains 0 to 31 pass through the slices, from the top's ports straight to
+the slice pins and back. The top's own flops form chains 32 to 34 in the
+``clk`` domain and chain 35 in the ``pclk`` domain. They are stitched by
+location after the first global placement. The flops of a domain fan out
+from the centre of the domain's scan ports in wedges of equal flop count,
+two for each chain, and a chain runs out through its first wedge and back
+through its second, crossing 10 um bands of equal distance from the ports
+in alternate directions. The reset synchronizers have an asynchronous
+reset, so they stay plain flops outside the chains. A flop that takes data
+from the other domain is never the last of a chain, and the first stage of
+each two-flop synchronizer is followed in its chain by its own second
+stage. The chains are listed in the following table.
+
+=======  ======  =====  ======================================================
+Chain    Domain  Flops  Covers
+=======  ======  =====  ======================================================
+32       clk     2332   spine from the trunk to the east stage, x 280 to 484
+                        um
+33       clk     2332   spine entry, west stage and trunk, x 107 to 319 um
+34       clk     2331   west column
+35       pclk    84     APB slave
+=======  ======  =====  ======================================================
+
+The flop-to-flop wire of the three ``clk`` chains is 7.0 to 8.2 mm, with
+six hops over 50 um in all.
+
+The 460 flops that take data from the other domain are the register file's
+write data and the APB read data, and three of them are synchronizer first
+stages. ``scan_en`` reaches its 7,173 loads, every scan flop, clock gate and slice,
+through a tree of 441 buffers in 23 levels that the flow's repair builds.
+
+8 Clock tree
+============
+
+The tree of ``clk`` starts at the clock pin on the west edge of the spine.
+Each slice is a sink with the clock insertion delay of its own timing view,
+so the top's registers are clocked that much after the slice clock pins,
+and the SRAM clock pins hang on the register tree. The tree's skew limit is
+40 ps, because with the tree builder's own limit the gated and free
+branches of the spine landed 150 ps apart, and hold repair took twice the
+buffers. No clock cell stands in the keep-out. The trunk to ``u_slice1``
+and ``u_slice3`` crosses over it on M6.
+
+The port delays count from the mean clock arrival at the registers, so the
+constraints are read again once the tree is built, and timing is repaired
+on them. The clock arrivals of the routed top, with its extracted wires,
+are listed in the following table. The slice's own insertion delay is
+that of its timing views, 285 to 291 ps at SS and 177 to 192 ps at FF.
+
+==============================  ======================  ======================
+Sinks                           SS (ps)                 FF (ps)
+==============================  ======================  ======================
+Slice clock pins                357 to 367              213 to 227
+Slice registers, by the view    642 to 658              390 to 419
+Top registers                   643 to 700, mean 659    366 to 413, mean 384
+SRAM clock pins                 653 to 668              378 to 386
+==============================  ======================  ======================
+
+The tree has 447 cells. Hold repair adds 1,228 buffers after the tree and
+1,121 after global routing. Of the registers that they end at, 796 take
+them on the scan input and 444 on the data input.
+
+9 Power grid
 ============
 
 The top routes signals on M2 to M7 and carries its mesh on M8 and M9. M7
@@ -182,61 +268,60 @@ because the default pitches break the V6 spacing rule and the GDS check.
 The static IR limit of 3% per rail is shared as 0.5% inside a slice and
 2.5% at the top, since the drops add. The top is fed at a bump array on M9.
 VDD and VSS bumps alternate on a 20 um checkerboard, so each rail has a bump
-every 40 um along rows and columns (285 per rail on this die). A bump
+every 40 um along rows and columns (330 per rail on this die). A bump
 column lies midway between a VDD and a VSS strap, so each 16 um pad covers
-two M9 straps of its rail. Each pad feeds its two straps at three heights,
-and these points are the sources of the sign-off drop analysis. The flow
-writes them as ``tce_top.power_sources.toml`` beside its results.
+two M9 straps of its rail. Each pad feeds its straps at three heights,
+which gives 1,950 feed points on VDD and 1,980 on VSS, and these points are
+the sources of the sign-off drop analysis. The flow writes them as
+``tce_top.power_sources.toml`` beside its results. The flow's own drop
+analysis of the routed top feeds the grid over all its M9 straps and has no
+slice power, so it is no measure of the limit.
 
-With each slice taken at 113 mW (3 W/mm2 over its area) and the SRAMs at
-4 mW and 3 mW, the placed top drops 0.55% on VDD and 0.72% on VSS by the
-flow's own analysis, with M8 and M9 at 8.4e-3 and 8.9e-3 kohm/um. These
-figures are estimates, since they rest on the slice abstract and on assumed
-slice powers.
-
-8 Routing past the keep-out
-===========================
+10 Routing past the keep-out
+============================
 
 M5 and M7 run north and south, and M1 to M4 are closed in the keep-out, so
 only M6 crosses it east to west. The strips beside it carry M2, M4 and M6.
-The tracks across the spine at the keep-out are listed in the following
-table.
+The fill bus, the task bus, the reset and the trunk's credits go east, and
+the merged result bus of ``u_slice1`` and ``u_slice3``, their credits and
+their status come west. Global routing of the top crosses 774 nets past the
+keep-out, against the limit of about 850 at which the spine is made taller.
+The nets and tracks on each layer at the keep-out's centre line are listed
+in the following table.
 
-============================  ======  ======  ======
-Band                          M2      M4      M6
-============================  ======  ======  ======
-Strip above (15.1 um)         391     314     236
-Over the keep-out (40 um)     none    none    625
-Strip below (15.1 um)         391     314     236
-============================  ======  ======  ======
+============================  ===========  ===========  ===========
+Band                          M2           M4           M6
+============================  ===========  ===========  ===========
+Strip above (15.1 um)         5 of 387     27 of 314    24 of 236
+Over the keep-out (40 um)     closed       closed       325 of 625
+Strip below (15.1 um)         182 of 387   151 of 314   100 of 236
+============================  ===========  ===========  ===========
 
-The fill bus, the task bus, the reset and the trunk's credits go east,
-and the merged result bus of ``u_slice1`` and ``u_slice3``, their credits
-and their status come west, about 760 signals in all. Global routing of the
-placed top crosses 801 nets past the keep-out, 357 of them over it on M6,
-388 in the strip below and 85 in the strip above, against the limit of
-about 850 at which the spine is made taller. The router's capacity is
-exceeded on 15 gcell edges of the die by one track each, none of them at
-the keep-out. These figures are estimates, since they rest on the pin order
-of the slice abstract.
+Global routing leaves 57 gcell edges one track over capacity, at the edges
+of the entry and trunk regions where the stage registers crowd, and none
+at the keep-out. The densest gcell, at the west edge of the trunk region,
+is 104% full. Detailed routing leaves no violation, and
+the routed top has no wire below M5 inside the keep-out.
 
-9 Floorplan targets
-===================
+11 Floorplan targets
+====================
 
 The placed top is held to the targets in the following table.
 
 ==============================  ==============================================
 Target                          Value
 ==============================  ==============================================
-Die                             611.712 x 382.320 um, 1.600:1
-Keep-out                        (338.470, 171.160) to (378.470, 211.160) um,
+Die                             658.314 x 411.480 um, 1.600:1
+Keep-out                        (365.458, 185.740) to (405.458, 225.740) um,
                                 no cells, no rows, routing blockages on M1 to
                                 M4, no M6 supply shapes
-Channel between row slices      at most 12 um (11.988 um)
+Channel between row slices      at most 12 um (11.964 um)
 Slice orientations              ``u_slice0`` and ``u_slice1`` R0,
                                 ``u_slice2`` and ``u_slice3`` MX
 Pin edges                       as in section 6, none on the north or east
                                 edge
+Scan chains                     32 to 34 on ``clk`` and 35 on ``pclk``, within
+                                one flop of each other in a domain
 Routing layers                  signals M2 to M7, supply up to M9
 Register span                   at most 240 um after placement
 ==============================  ==============================================

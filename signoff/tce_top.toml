@@ -3,7 +3,7 @@
 # Sign-off configuration of the engine top
 # ============================================================
 
-include = "signoff/tce_top.limits.toml"
+include = ["signoff/tce_top.limits.toml", "signoff/tce_top_bumps.toml"]
 design  = "designs/tce_top.json"
 
 [files]
@@ -22,6 +22,43 @@ sdc  = ["constraints/tce_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tce_top_shift.sdc"]
+
+# ------------------------------------------------------------
+# Port budgets in shift and of scan
+# ------------------------------------------------------------
+
+# The neighbours' delays do not scale with the engine's clock, so the
+# functional ports keep their budgets in shift
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name      = "task_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = "count_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan ports meet the tester through a fifth of the period
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "shift"]
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 20.0]
 
 # ------------------------------------------------------------
 # Macros and the hardened slice

@@ -44,7 +44,9 @@ foreach inst $slices {
 # Two back-to-back pairs along the top of the west column. Each pair faces a
 # channel with its pin edges. The banks stand upside down (R180 and MX), so
 # that their address and control pins, at the top of the macro, come to the
-# spine end where the accumulator takes the results.
+# spine end where the accumulator takes the results. Back-to-back banks stand
+# at least 0.072 um apart, the M4 spacing to wide metal, because their M4
+# obstructions count as wide shapes.
 set halo          $::env(TOP_MACRO_HALO)
 set banks         [instances_of $::env(TOP_COUNT_BANK)]
 lassign [master_size $::env(TOP_COUNT_BANK)] bank_width bank_height
@@ -52,9 +54,10 @@ set bank_channel  [snap_down [expr {($column_width - 4 * $bank_width - 3 * $halo
 if {$bank_channel <= 0} {
   utl::error FLW 905 "the west column ($column_width um) is too narrow for the count banks"
 }
+set wide_spacing  0.072
 set bank_y        [snap_down [expr {$core_ury - $halo - $bank_height}] $row_height]
 set x             [snap_up [expr {$core_llx + $halo}] $m5_pitch]
-foreach inst $banks orientation {R180 MX R180 MX} gap [list 0 $bank_channel 0 $bank_channel] {
+foreach inst $banks orientation {R180 MX R180 MX} gap [list 0 $bank_channel $wide_spacing $bank_channel] {
   set x [snap_up [expr {$x + $gap}] $m5_pitch]
   place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation
   set x [snap_up [expr {$x + $bank_width}] $m5_pitch]

@@ -23,6 +23,7 @@ if {[llength $rows] > 0} {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set m5_pitch   0.048
+set m7_pitch   0.064
 
 # Slice abstract
 set slice_master [$db findMaster $::env(TOP_SLICE_MASTER)]

@@ -94,8 +94,23 @@ export IO_PLACER_V           = M5 M7
 export PLACE_PINS_ARGS       = -exclude top:* -exclude right:*
 
 export PLACE_DENSITY         = 0.45
+
+# Chains 32 to 35 of the top's own flops, by clock domain
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_scan.tcl
+export TOP_SCAN_CHAINS       = clk {32 33 34} pclk {35}
+export TOP_SCAN_BAND         = 10
+
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_spine_check.tcl
 export TOP_STAGE_SPAN        = 200
+
+# ------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SCRIPTS)/top_clock_repair.tcl
+export TOP_TIMING_SDC         = $(PROJECT)/constraints/tce_top_flow.sdc
+export HOLD_SLACK_MARGIN      = 10
 
 # ------------------------------------------------------------
 # Routing
@@ -103,3 +118,11 @@ export TOP_STAGE_SPAN        = 200
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+
+# ------------------------------------------------------------
+# Final report and GDS
+# ------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(SCRIPTS)/top_final.tcl
+TOP_SLICE_GDS               ?= $(BUILD)/tce_slice/final/tce_slice.gds
+export ADDITIONAL_GDS        = $(TOP_SLICE_GDS)
