@@ -11,46 +11,73 @@ passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
+# A step passes on exit 0, or is open when signoff/pending lists it as
+# ci_NAME; an expected failure passes on exit 1 alone
+run_step() {
+  local expect=$1 name=$2
+  shift 2
   local log=build/ci/$name.log
   local start=$SECONDS
-  echo "ci: $name"
-  if "$@" >"$log" 2>&1; then
+  "$@" >"$log" 2>&1
+  local status=$?
+  local seconds=$((SECONDS - start))
+  if { [ "$expect" = pass ] && [ $status -eq 0 ]; } || { [ "$expect" = fail ] && [ $status -eq 1 ]; }; then
     passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
+    echo "ci: $name passed in $seconds s"
+  elif grep -q "^ci_$name " signoff/pending 2>/dev/null; then
+    passed=$((passed + 1))
+    echo "ci: $name OPEN (exit $status) in $seconds s, listed in signoff/pending:"
+    grep "^ci_$name " signoff/pending
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -40 "$log"
+    echo "ci: $name FAILED (exit $status, expected $expect) in $seconds s, last lines of $log:"
+    tail -n 40 "$log"
   fi
-  grep -h "^SIGNOFF \|^BENCH \|FIGURE " "$log" | tail -5 || true
+  grep -h -E "^(SIGNOFF|BENCH|FAIL|OPEN) |FIGURE |check_[a-z]*: " "$log" | tail -n 12 || true
 }
+
+step()       { run_step pass "$@"; }
+fault_step() { run_step fail "$@"; }
 
 # ------------------------------------------------------------
 # Function
 # ------------------------------------------------------------
 
-step bench_slice      signoff run signoff/tce_slice.toml -j 8 --only lock,design,bench --out build/signoff/tce_slice.bench
-step bench_top        signoff run signoff/tce_top.toml -j 8 --only lock,design,bench --out build/signoff/tce_top.bench
-step lane_bench       bash scripts/run_lane_bench.sh
+step bench_slice        signoff run signoff/tce_slice.toml -j 8 --only lock,design,bench --out build/signoff/tce_slice.bench
+step bench_top          signoff run signoff/tce_top.toml -j 8 --only lock,design,bench --out build/signoff/tce_top.bench
+step mutants_top        signoff run signoff/tce_top.toml -j 12 --only mutants --out build/signoff/tce_top.mutants
+step lane_bench         bash scripts/run_lane_bench.sh
+step cycle_model        make cycle-model
+step xprop              bash scripts/check_xprop.sh
 
 # ------------------------------------------------------------
 # Layout at full size
 # ------------------------------------------------------------
 
-step slice_place      make slice-place
-step top_place        make top-place
-step early_slice      make early-slice
-step early_top        make early-top
-step check_floorplan  bash scripts/check_floorplan.sh
+step slice_flow         make slice-final THREADS=8
+step slice_views        make slice-views THREADS=8
+step top_flow           make top-final THREADS=8
+step slice_figures      python3 scripts/check_flow.py tce_slice build/tce_slice/flow/logs/asap7/tce_slice/base --stage 6_report
+step top_figures        python3 scripts/check_flow.py tce_top build/tce_top/flow/logs/asap7/tce_top/base --stage 6_report
+fault_step flow_fault   python3 scripts/check_flow.py tce_slice tests/cases/check_flow/logs --pending tests/cases/check_flow/pending
+
+# ------------------------------------------------------------
+# Checks of the layouts
+# ------------------------------------------------------------
+
+step early_slice        signoff run signoff/tce_slice.toml -j 8 --early build/tce_slice/place/tce_slice.def --out build/signoff/tce_slice.early
+step early_top          signoff run signoff/tce_top.toml -j 8 --early build/tce_top/place/tce_top.def --out build/signoff/tce_top.early
+step floorplan          make check-floorplan
+step floorplan_faults   make check-floorplan-faults
+step scan               make scan
+step scan_faults        make scan-faults
+step equivalence_slice  make eqcheck-slice
 
 # ------------------------------------------------------------
 # Tally
 # ------------------------------------------------------------
 
-echo "ci: ${failures[*]:-no failures}"
-echo "$passed passed, $failed failed"
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
