@@ -16,7 +16,10 @@ create_clock -name clk -period 851 [get_ports clk]
 # Functional mode holds the scan shift enable low.
 set_case_analysis 0 [get_ports scan_en]
 
-# Functional mode holds test mode low.
-set_case_analysis 0 [get_ports test_mode]
+# ------------------------------------------------------------
+# Drivers
+# ------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 source constraints/tce_slice_common.sdc

@@ -16,7 +16,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 # Scan shift holds the shift enable high, which also opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
-# Scan shift holds test mode high.
-set_case_analysis 1 [get_ports test_mode]
+# ------------------------------------------------------------
+# Drivers
+# ------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 source constraints/tce_slice_common.sdc

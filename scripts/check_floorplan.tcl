@@ -183,20 +183,25 @@ verdict bank_channels [expr {![llength $narrow]}] "channels narrower than 5 um: 
 # Scan chains
 # ------------------------------------------------------------
 
-# The loads of a net past any buffers, as pairs of kind and object
-proc loads {net} {
+# The loads of a net past buffers and pairs of inverters, as pairs of kind
+# and object. Timing repair may leave a scan input behind two inverters.
+proc loads {net {inverted 0}} {
   set found {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend found {*}[loads [[$inst findITerm Y] getNet]]
-    } else {
+    set inst   [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set flip [expr {$inverted ^ [string match INV* $master]}]
+      lappend found {*}[loads [[$inst findITerm Y] getNet] $flip]
+    } elseif {!$inverted} {
       lappend found [list pin $pin]
     }
   }
-  foreach bterm [$net getBTerms] {
-    lappend found [list port $bterm]
+  if {!$inverted} {
+    foreach bterm [$net getBTerms] {
+      lappend found [list port $bterm]
+    }
   }
   return $found
 }

@@ -20,10 +20,12 @@ proc master_area {master} {
 
 set cell_area  0.0
 set macro_area 0.0
+set bank_h     0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
+    set bank_h     [expr {[$master getHeight] / double($dbu)}]
     continue
   }
 
@@ -52,14 +54,17 @@ set target   [expr {$::env(SLICE_UTILIZATION) / 100.0}]
 set aspect   $::env(CORE_ASPECT_RATIO)
 set tap_step $::env(SLICE_TAP_DISTANCE)
 
-# The taps depend on the core, so the size is found in a few rounds. Each row
-# holds a tap every tap step plus the end caps of its pieces, five pieces in
-# the rows beside the banks.
+# The taps depend on the core, so the size is found in a few rounds. A row
+# beside the banks is cut into five pieces too narrow for an inner tap, so it
+# holds ten end caps. A full row holds two end caps and a tap every second
+# tap step, since neighbouring rows alternate.
+set bank_rows [expr {($bank_h + $::env(MACRO_ROWS_HALO_Y)) / $site_y}]
 set core_area [expr {($cell_area + $macro_area) / $target}]
 for {set round 0} {$round < 4} {incr round} {
   set width     [expr {sqrt($core_area / $aspect)}]
   set height    [expr {$width * $aspect}]
-  set taps      [expr {$height / $site_y * ($width / $tap_step + 2 * 5)}]
+  set rows      [expr {$height / $site_y}]
+  set taps      [expr {2 * $rows + 8 * $bank_rows + ($rows - $bank_rows) * $width / (2 * $tap_step)}]
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $target}]
 }
 
