@@ -27,6 +27,7 @@ TOP_SYNTH   = $(BUILD)/tce_top/synth/tce_top.v
 $(SLICE_SYNTH): $(RTL_FILES) $(wildcard $(PROJECT)/constraints/tce_slice_*.sdc) \
                 $(PROJECT)/designs/tce_slice.json $(PROJECT)/tools/synth.tcl
 	mkdir -p $(dir $@)
+	cd $(PROJECT) && sha256sum $(SLICE_SOURCES) > $(dir $@)sources.sha256
 	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_slice $(dir $@) $(if $(LANES),LANES=$(LANES)) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	cat $(dir $@)tce_slice.flavours
@@ -89,6 +90,56 @@ $(eval $(call layout_rules,SLICE,tce_slice,$(SLICE_SYNTH),slice))
 $(eval $(call layout_rules,TOP,tce_top,$(TOP_SYNTH),top))
 
 # ------------------------------------------------------------
+# Slice clock tree, routing and final stages
+# ------------------------------------------------------------
+
+# Arguments: saved stage, folder of its DEF
+define slice_stage_def
+	mkdir -p $(BUILD)/tce_slice/$(2)
+	LAYOUT_DB=$(SLICE_RESULTS)/$(1).odb LAYOUT_DEF=$(BUILD)/tce_slice/$(2)/tce_slice.def \
+	  $(LAYPNR) -exit $(PROJECT)/flow/scripts/write_layout_def.tcl
+endef
+
+SLICE_FINAL = $(BUILD)/tce_slice/final
+
+.PHONY: slice-cts slice-grt slice-route slice-final
+slice-cts: slice-place
+	$(SLICE_LAYOUT) cts
+	$(call slice_stage_def,4_cts,cts)
+
+slice-grt: slice-cts
+	$(SLICE_LAYOUT) grt
+	$(call slice_stage_def,5_1_grt,grt)
+
+slice-route: slice-grt
+	$(SLICE_LAYOUT) route
+	$(call slice_stage_def,5_route,route)
+
+slice-final: slice-route
+	$(SLICE_LAYOUT) finish
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/tce_slice.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/tce_slice.gds
+
+# ------------------------------------------------------------
+# Slice views
+# ------------------------------------------------------------
+
+# Each corner is written in a session of its own, because with several
+# corners loaded every view takes the slow corner's clock-to-output. A placed
+# or clock tree stage can be named for an early abstract.
+SLICE_VIEW_STAGE ?= 6_final
+
+.PHONY: slice-views
+slice-views: $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),slice-final)
+	for corner in slow typical fast; do \
+	  $(SLICE_LAYOUT) run RUN_SCRIPT=$(PROJECT)/flow/scripts/slice_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) \
+	    > /dev/null || exit 1; \
+	done
+	ls -l $(BUILD)/tce_slice/views
+
+# ------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------
 
@@ -101,8 +152,12 @@ PROOF_LIBRARIES = $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SE
 SLICE_SOURCES   = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' \
                     < $(PROJECT)/designs/tce_slice.json)
 
+# A netlist proved against a reference from later RTL fails at whatever
+# changed in between, so the sources must still be those that synthesis read.
 .PHONY: eqcheck-slice
 eqcheck-slice: $(SLICE_SYNTH)
+	cd $(PROJECT) && sha256sum --quiet -c $(dir $(SLICE_SYNTH))sources.sha256 \
+	  || { echo "eqcheck-slice: the RTL changed after synthesis, run synth-slice again"; exit 1; }
 	rm -rf $(SLICE_PROOF) && mkdir -p $(SLICE_PROOF)/in
 	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-G LANES=$(LANES)) \
 	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) \
