@@ -13,7 +13,7 @@ SIGNOFF := signoff run
 CHECK   := openroad -no_splash -exit
 
 .PHONY: help ci bench lane-bench cycle-model xprop mutants \
-        early-slice early-top check-floorplan check-floorplan-faults scan scan-faults signoff
+        early-slice early-top check-floorplan check-floorplan-faults scan scan-faults equivalence-slice signoff
 
 help:
 	@echo "make ci               the checks that CI runs"
@@ -86,6 +86,9 @@ scan-faults:
 	  BUILD_DIR=$(BUILD)/scan-sim bash scripts/check_scan.sh --fault $$fault slice $(SCAN_SLICE_DEF); \
 	  test $$? -eq 1 || exit 1; \
 	done
+
+# Equivalence of the slice's synthesized netlist with its RTL
+equivalence-slice: eqcheck-slice
 
 # ------------------------------------------------------------
 # Continuous integration

@@ -72,7 +72,7 @@ step floorplan          make check-floorplan
 step floorplan_faults   make check-floorplan-faults
 step scan               make scan
 step scan_faults        make scan-faults
-step equivalence_slice  make eqcheck-slice
+step equivalence_slice  make equivalence-slice
 
 # ------------------------------------------------------------
 # Tally
