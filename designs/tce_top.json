@@ -75,7 +75,8 @@
       "+test=counts",
       "+test=apb",
       "+test=reset_core",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=lanes"
     ]
   },
   "spec": "doc/spec.rst",

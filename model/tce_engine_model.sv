@@ -218,6 +218,56 @@ package tce_engine_model_pkg;
       return match_count;
     endfunction
 
+    // Probe reads of a galloping task, searched at word granularity
+    function int probe_steps(input logic [31:0] desc_a, input logic [31:0] desc_b);
+      logic [31:0] short_desc;
+      logic [31:0] long_desc;
+      logic [31:0] x;
+      int          slice;
+      int          short_start;
+      int          short_end;
+      int          long_start;
+      int          long_end;
+      int          last_word;
+      int          low;
+      int          high;
+      int          mid;
+      int          first_id;
+      int          last_id;
+      int          probes;
+
+      short_desc  = (desc_length(desc_a) <= desc_length(desc_b)) ? desc_a : desc_b;
+      long_desc   = (desc_length(desc_a) <= desc_length(desc_b)) ? desc_b : desc_a;
+      slice       = desc_slice(desc_a);
+      short_start = desc_start(short_desc);
+      short_end   = short_start + desc_length(short_desc);
+      long_start  = desc_start(long_desc);
+      long_end    = long_start + desc_length(long_desc);
+      last_word   = (long_end - 1) / 4;
+      low         = long_start / 4;
+      probes      = 0;
+
+      for (int offset = short_start; offset < short_end && low <= last_word; offset++) begin
+        x    = list_id[slice][offset];
+        high = last_word;
+        do begin
+          mid      = (low + high) / 2;
+          first_id = (4 * mid > long_start) ? 4 * mid : long_start;
+          last_id  = (4 * mid + 3 < long_end - 1) ? 4 * mid + 3 : long_end - 1;
+          probes++;
+          if (x < list_id[slice][first_id]) begin
+            high = mid - 1;
+          end else if (x > list_id[slice][last_id]) begin
+            low = mid + 1;
+          end else begin
+            low = mid;
+            break;
+          end
+        end while (low <= high);
+      end
+      return probes;
+    endfunction
+
     // ----------------------------------------------------------
     // Tasks
     // ----------------------------------------------------------

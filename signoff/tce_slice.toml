@@ -44,6 +44,15 @@ load_ff    = 10
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# The slice is tested where it stands, so the top's memories need models too
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------

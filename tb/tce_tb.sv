@@ -15,6 +15,7 @@ module tce_tb;
   logic         pclk;
   logic         rst_n;
   logic         presetn;
+  logic         test_mode;
   logic [35:0]  scan_out;
 
   assign bus.clk  = clk;
@@ -43,8 +44,9 @@ module tce_tb;
   logic [31:0]  apb_pwdata;
 
   always @(bus.reset_change) begin
-    rst_n   = bus.rst_n;
-    presetn = bus.presetn;
+    rst_n     = bus.rst_n;
+    presetn   = bus.presetn;
+    test_mode = bus.test_mode;
   end
 
   always @(negedge clk) begin
@@ -104,7 +106,7 @@ module tce_tb;
     .apb_pready  (bus.apb_pready),
     .apb_pslverr (bus.apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (36'b0),
     .scan_out    (scan_out)
   );
@@ -163,8 +165,10 @@ module tce_tb;
       bus.presetn = 1'b0;
       clk_start   = 1'b0;
     end
-    rst_n   = bus.rst_n;
-    presetn = bus.presetn;
+    bus.test_mode = 1'b0;
+    rst_n         = bus.rst_n;
+    presetn       = bus.presetn;
+    test_mode     = bus.test_mode;
     $display("NOTE test %s seed %0d clk %0d ps pclk %0d ps from %0d ps", test_name, seed, clk_period_ps,
              PCLK_PS, pclk_offset_ps);
 

@@ -10,6 +10,7 @@ interface tce_tb_if;
   logic         rst_n;
   logic         pclk;
   logic         presetn;
+  logic         test_mode;
   event         reset_change;
 
   // Task stream

@@ -1215,6 +1215,218 @@ package tce_tb_tests_pkg;
     endtask
 
     // ----------------------------------------------------------
+    // Run: lanes (reset release, queue rates, galloping in every lane)
+    // ----------------------------------------------------------
+
+    int short_lengths [2];
+    int short_offsets [2];
+
+    // Both resets pulsed, then axi_rready checked after each clk edge that follows
+    task power_on_release(input bit test, input bit expected [6]);
+      task_driver.flush();
+      vif.test_mode = test;
+      drive_resets(1'b0, 1'b0);
+      model.power_on();
+      #(RESET_NS * 1ns);
+      settle_clk();
+      #(clk_period_ps / 2 * 1ps);
+      drive_resets(1'b1, 1'b1);
+      for (int edge_index = 0; edge_index < 6; edge_index++) begin
+        settle_clk();
+        if (vif.axi_rready != expected[edge_index]) begin
+          fail($sformatf("axi_rready %0b after clk edge %0d of the power-on release with test_mode %0b, expected %0b",
+                         vif.axi_rready, edge_index + 1, test, expected[edge_index]));
+        end
+      end
+    endtask
+
+    // Cycles from the first to the last transfer of a burst of rejected tasks
+    task rejected_burst(input int count, output int span);
+      int taken;
+      int first;
+
+      for (int number = 0; number < count; number++) begin
+        task_driver.push(make_task(32'd5, 32'd6, make_descriptor(0, 4, 0, 4'h1), make_descriptor(0, 4, 0)));
+      end
+      taken = 0;
+      first = 0;
+      span  = 0;
+      for (int waited = 0; waited < 20 * count && taken < count; waited++) begin
+        @(posedge vif.clk);
+        if (vif.task_valid && vif.task_ready) begin
+          if (taken == 0) begin
+            first = waited;
+          end
+          taken++;
+          span = waited - first + 1;
+        end
+      end
+      if (taken < count) begin
+        fail($sformatf("only %0d of %0d rejected tasks taken", taken, count));
+      end
+    endtask
+
+    // Lists of one slice: a long list whose last word spans a wide range of IDs,
+    // short lists spread over it, and short lists inside its last word
+    function void stage_gallop_lists(input int slice);
+      logic [31:0] long_ids  [$];
+      logic [31:0] list      [$];
+      logic [31:0] value;
+      logic [31:0] last_first;
+
+      value = 32'(slice) * 32'h0100_0000 + 32'h1000;
+      long_ids.delete();
+      for (int index = 0; index < 1020; index++) begin
+        value = value + 32'($urandom_range(2, 40));
+        long_ids.push_back(value);
+      end
+      last_first = value + 32'd100_000;
+      for (int index = 0; index < 4; index++) begin
+        long_ids.push_back(last_first + 32'(index) * 32'd100_000);
+      end
+      stage_list(slice, 0, long_ids);
+
+      // Members and non-members, one from each stretch of the long list
+      foreach (short_lengths[number]) begin
+        list.delete();
+        for (int index = 0; index < short_lengths[number]; index++) begin
+          value = long_ids[index * 1020 / short_lengths[number] + $urandom_range(0, 1020 / short_lengths[number] - 1)];
+          list.push_back(value + 32'(index % 2));
+        end
+        stage_list(slice, short_offsets[number], list);
+      end
+
+      // One ID from the middle, then IDs within the last word, four of them members
+      list.delete();
+      list.push_back(long_ids[500]);
+      list.push_back(last_first);
+      for (int index = 1; index <= 96; index++) begin
+        list.push_back(last_first + 32'(index) * 32'd3001);
+        if (index == 33 || index == 66) begin
+          list.push_back(last_first + 32'(index / 33) * 32'd100_000);
+        end
+      end
+      stage_list(slice, 1081, list);
+    endfunction
+
+    task test_lanes();
+      logic [31:0] status;
+      logic [31:0] descriptor;
+      bit          pattern [6];
+      int          span;
+      int          probes;
+      int          steps;
+      int          bound;
+      int          reads;
+      longint      start_cycle;
+      longint      elapsed;
+
+      // The AXI channel leaves reset with the power-on synchronizer, which passes the pins
+      // through in test mode, and holds axi_rready at 1 until the top's three reset
+      // registers release the core.
+      pattern = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
+      power_on_release(1'b1, pattern);
+      pattern = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
+      power_on_release(1'b0, pattern);
+      start_checks();
+      start_engine();
+      wait_init();
+
+      // Queue rates: written only, then through the bypass while empty
+      task_driver.valid_percent = 100;
+      reg_write(REG_CTRL, 32'h0);
+      rejected_burst(40, span);
+      if (span != 40) begin
+        fail($sformatf("40 tasks written into the stopped queue took %0d cycles", span));
+      end
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      wait_tasks_done();
+      rejected_burst(40, span);
+      if (span != 40) begin
+        fail($sformatf("40 tasks through the empty queue took %0d cycles", span));
+      end
+      wait_tasks_done();
+      check_counters();
+
+      // Galloping lists in every slice, and in slice 1 a region to copy under probes
+      short_lengths  = '{32, 16};
+      short_offsets = '{1025, 1060};
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stage_filler(slice);
+        stage_gallop_lists(slice);
+      end
+      stage_pool_lists(1, 2048, 4, 256, 1024, 32'h2200_0000);
+      for (int offset = 0; offset < 1024; offset++) begin
+        stage[1][4096 + offset] = stage[1][2048 + offset];
+      end
+      for (int number = 0; number < 4; number++) begin
+        list_start[1].push_back(4096 + number * 256);
+        list_length[1].push_back(256);
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        fill(slice, 0, 74, image_address(slice, 0, 10));
+      end
+      fill(1, 128, 64, image_address(1, 128, 11));
+      reg_write(REG_GALLOP_RATIO, 32'd4);
+      next_vertex = 0;
+      note("gallop lists loaded");
+
+      // One search alone in lane 0 of each slice: five cycles a probe, plus a cycle for
+      // each short ID and two for each short word, plus 300 cycles for the paths to the
+      // lane and back and two status reads
+      probes = 0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        descriptor = make_descriptor(list_start[slice][1], list_length[slice][1], slice);
+        steps      = model.probe_steps(descriptor, make_descriptor(0, list_length[slice][0], slice));
+        probes     = (steps > probes) ? steps : probes;
+      end
+      bound       = 5 * probes + short_lengths[0] + 2 * (short_lengths[0] / 4 + 2) + 300;
+      start_cycle = cycle;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        task_driver.push(list_task(slice, 1, 0, take_vertex(), take_vertex()));
+      end
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+      end while (!status[3] && reads < 200);
+      elapsed = cycle - start_cycle;
+      $display("NOTE a galloping task of %0d probes took %0d cycles, bound %0d", probes, elapsed, bound);
+      if (!status[3] || elapsed > bound) begin
+        fail($sformatf("galloping task of %0d probes took %0d cycles, above %0d", probes, elapsed, bound));
+      end
+
+      // Eight searches per slice reach every lane, with A short, then with B short
+      for (int number = 0; number < 8; number++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          task_driver.push(list_task(slice, 2, 0, take_vertex(), take_vertex()));
+        end
+      end
+      wait_tasks_done();
+      note("searches with A short done");
+
+      // Slice 1 is copied while its lanes probe one bank, so the refills wait
+      for (int number = 0; number < 8; number++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          task_driver.push(list_task(slice, 0, 3, take_vertex(), take_vertex()));
+        end
+      end
+      wait_clk(300);
+      fill(1, 256, 64, image_address(1, 256, 12));
+      wait_tasks_done();
+      note("searches with B short done");
+
+      // The copy against its source: every ID matches
+      reg_write(REG_GALLOP_RATIO, 32'd0);
+      for (int number = 0; number < 4; number++) begin
+        task_driver.push(list_task(1, 4 + number, 8 + number, take_vertex(), take_vertex()));
+      end
+      wait_tasks_done();
+      drain_check(100);
+      check_counters();
+    endtask
+
+    // ----------------------------------------------------------
     // Run
     // ----------------------------------------------------------
 
@@ -1226,6 +1438,7 @@ package tce_tb_tests_pkg;
         "apb":        test_apb();
         "reset_core": test_reset_core();
         "reset_both": test_reset_both();
+        "lanes":      test_lanes();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       wait_clk(20);
