@@ -4,10 +4,10 @@
 # ============================================================
 
 # Neighbours on a chain that hang on different leaves of the tree miss hold
-# on the shift path by the skew between the leaves, and took about two thirds
-# of the slice's hold buffers. Once the tree is built, each chain keeps its
-# flops but visits them leaf by leaf, so that most shift paths stay within
-# one leaf.
+# on the shift path by the skew between the leaves, which took hold buffers
+# on about 6,700 scan inputs. Once the tree is built, each chain therefore
+# keeps its flops but visits them leaf by leaf, and about 700 scan inputs
+# still need buffers.
 
 set block [ord::get_db_block]
 
@@ -56,10 +56,7 @@ set links  {}
 
 for {set chain 0} {$chain < $chains} {incr chain} {
 
-  # ------------------------------------------------------------
   # Chain as stitched
-  # ------------------------------------------------------------
-
   set head  [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
   set flops {}
   set pin   [scan_next $head]
@@ -70,13 +67,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set tail $pin
 
-  # ------------------------------------------------------------
-  # Leaf order
-  # ------------------------------------------------------------
-
-  # Leaves whose flops lie in the west half of the chain's strip come first,
-  # going north, then those in the east half, going south, as the chain ran
-  # before.
+  # Leaves whose flops lie in the west half of the chain's strip come
+  # first, going north, then those in the east half, going south, as the
+  # chain ran before.
   set leaves {}
   set xs {}
   foreach flop $flops {
@@ -111,10 +104,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend ordered {*}[lindex $group 2]
   }
 
-  # ------------------------------------------------------------
-  # Stitching
-  # ------------------------------------------------------------
-
+  # New stitching
   set previous $head
   foreach flop $ordered {
     set input [$flop findITerm SI]

@@ -23,10 +23,8 @@ set_propagated_clock [all_clocks]
 # Repair
 # ------------------------------------------------------------
 
-# Shift paths between neighbouring scan flops on different leaves take most
-# of the hold buffers, about 18,000, which is the repair's default limit.
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper
 
 detailed_placement
 check_placement -verbose
