@@ -67,8 +67,11 @@ $(1)_LAYOUT = $$(MAKE) -C $$(PROJECT) -f $$(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
+# The flow's netlist database is removed with a new netlist, because make
+# takes the copied netlist for older than anything and keeps the database.
 $$($(1)_RESULTS)/1_2_yosys.v: $(3) $$(PROJECT)/constraints/$(2)_flow.sdc
 	mkdir -p $$(dir $$@)
+	rm -f $$($(1)_RESULTS)/1_synth.odb
 	cp $(3) $$@
 	cp $$(PROJECT)/constraints/$(2)_flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
 
