@@ -174,3 +174,72 @@ eqcheck-slice: $(SLICE_SYNTH)
 
 # Top rules beyond the layout macro
 -include $(PROJECT)/tools/top.mk
+
+# ------------------------------------------------------------
+# Equivalence of the laid-out slice
+# ------------------------------------------------------------
+
+# The final netlist holds the stitched chains, so the proof holds scan_en low
+# and leaves the scan outputs out on both sides. Its sources must still be
+# those of the synthesis that the layout started from.
+SLICE_FINAL_PROOF   = $(realpath $(BUILD))/tce_slice/proof-final
+SLICE_FINAL_NETLIST = $(SLICE_RESULTS)/6_final.v
+
+.PHONY: eqcheck-slice-final
+eqcheck-slice-final:
+	test -f $(SLICE_FINAL_NETLIST) || { echo "eqcheck-slice-final: no final netlist, run slice-final"; exit 1; }
+	cd $(PROJECT) && sha256sum --quiet -c $(dir $(SLICE_SYNTH))sources.sha256 \
+	  || { echo "eqcheck-slice-final: the RTL changed after synthesis, run the slice flow again"; exit 1; }
+	rm -rf $(SLICE_FINAL_PROOF) && mkdir -p $(SLICE_FINAL_PROOF)/in
+	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-G LANES=$(LANES)) \
+	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) --remove-port scan_out \
+	  -o $(SLICE_FINAL_PROOF)/in/reference.v $(SLICE_SOURCES)
+	python3 $(PROJECT)/scripts/drop_output.py $(SLICE_FINAL_NETLIST) tce_slice scan_out \
+	  > $(SLICE_FINAL_PROOF)/in/netlist.v
+	sed -e "s|@LIBRARIES@|$(subst $() ,$(comma) ,$(foreach library,$(PROOF_LIBRARIES),'$(library)'))|" \
+	  $(PROJECT)/tools/eqcheck_slice_final.yaml > $(SLICE_FINAL_PROOF)/job.yaml
+	cd $(SLICE_FINAL_PROOF) && $(EQCHECK) --config job.yaml
+
+# ------------------------------------------------------------
+# Flat timing and clock trees across the levels
+# ------------------------------------------------------------
+
+# Both read the netlists and extraction of the last whole sign-off run of
+# each level, from build/signoff/tce_slice and build/signoff/tce_top.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+.PHONY: flat-timing clock-report
+flat-timing:
+	mkdir -p $(BUILD)/flat
+	status=0; for corner in slow fast; do \
+	  cd $(PROJECT) && FLAT_CORNER=$$corner FLAT_SIGNOFF=$(SIGNOFF_OUT) \
+	    FLAT_SDC=constraints/tce_top_func.sdc FLAT_REPORT=$(BUILD)/flat/$$corner.rpt \
+	    $(LAYPNR) -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	    > $(BUILD)/flat/$$corner.log 2>&1; \
+	  result=$$?; grep "^flat_timing:" $(BUILD)/flat/$$corner.log || tail -20 $(BUILD)/flat/$$corner.log; \
+	  test $$result -eq 0 || status=1; \
+	done; exit $$status
+
+clock-report:
+	mkdir -p $(BUILD)/clocks
+	cd $(PROJECT) && for level in tce_slice tce_top; do \
+	  CLOCK_LEVEL=$$level CLOCK_SIGNOFF=$(SIGNOFF_OUT) CLOCK_SDC=constraints/$${level}_func.sdc \
+	    CLOCK_REPORT=$(BUILD)/clocks/$$level.rpt \
+	    $(LAYPNR) -threads $(THREADS) -exit scripts/clock_report.tcl \
+	    > $(BUILD)/clocks/$$level.log 2>&1 || { tail -20 $(BUILD)/clocks/$$level.log; exit 1; }; \
+	  cat $(BUILD)/clocks/$$level.rpt; \
+	done
+
+# The proof must fail once on a netlist with one AND gate turned into an OR.
+.PHONY: eqcheck-slice-final-fault
+eqcheck-slice-final-fault:
+	test -f $(SLICE_FINAL_PROOF)/job.yaml || { echo "eqcheck-slice-final-fault: run eqcheck-slice-final first"; exit 1; }
+	rm -rf $(SLICE_FINAL_PROOF)-fault && mkdir -p $(SLICE_FINAL_PROOF)-fault/in
+	cp $(SLICE_FINAL_PROOF)/job.yaml $(SLICE_FINAL_PROOF)-fault/
+	cp $(SLICE_FINAL_PROOF)/in/reference.v* $(SLICE_FINAL_PROOF)-fault/in/
+	sed -e '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(SLICE_FINAL_PROOF)/in/netlist.v \
+	  > $(SLICE_FINAL_PROOF)-fault/in/netlist.v
+	! cmp -s $(SLICE_FINAL_PROOF)/in/netlist.v $(SLICE_FINAL_PROOF)-fault/in/netlist.v
+	cd $(SLICE_FINAL_PROOF)-fault && $(EQCHECK) --config job.yaml; \
+	  status=$$?; test $$status -eq 1 || { echo "eqcheck-slice-final-fault: exit $$status, not 1"; exit 1; }
+	echo "eqcheck-slice-final-fault: the changed netlist was refused"
