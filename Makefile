@@ -13,7 +13,8 @@ SIGNOFF := signoff run
 CHECK   := openroad -no_splash -exit
 
 .PHONY: help ci bench lane-bench cycle-model xprop mutants \
-        early-slice early-top check-floorplan check-floorplan-faults scan scan-faults equivalence-slice signoff
+        early-slice early-top check-floorplan check-floorplan-faults scan scan-faults equivalence-slice \
+        equivalence-slice-final equivalence-slice-final-fault flat-timing clock-report signoff
 
 help:
 	@echo "make ci               the checks that CI runs"
@@ -87,8 +88,13 @@ scan-faults:
 	  test $$? -eq 1 || exit 1; \
 	done
 
-# Equivalence of the slice's synthesized netlist with its RTL
+# Equivalence of the slice's synthesized and laid-out netlists with its RTL
 equivalence-slice: eqcheck-slice
+
+equivalence-slice-final: eqcheck-slice-final
+
+# The proof must refuse a netlist with one gate changed
+equivalence-slice-final-fault: eqcheck-slice-final-fault
 
 # ------------------------------------------------------------
 # Continuous integration
@@ -101,6 +107,11 @@ ci:
 # Sign-off
 # ------------------------------------------------------------
 
+# Both levels are built to GDS first, the slice with its views, and each
+# whole run is followed by the project's own checks across the levels.
 signoff:
-	$(SIGNOFF) signoff/tce_slice.toml -j $(JOBS)
-	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS)
+	$(MAKE) slice-final slice-views
+	$(MAKE) top-final
+	$(SIGNOFF) signoff/tce_slice.toml -j $(JOBS) --out $(BUILD)/signoff/tce_slice
+	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS) --out $(BUILD)/signoff/tce_top
+	$(MAKE) flat-timing clock-report scan check-floorplan

@@ -73,6 +73,8 @@ step floorplan_faults   make check-floorplan-faults
 step scan               make scan
 step scan_faults        make scan-faults
 step equivalence_slice  make equivalence-slice
+step equivalence_final  make equivalence-slice-final
+step equivalence_fault  make equivalence-slice-final-fault
 
 # ------------------------------------------------------------
 # Tally
