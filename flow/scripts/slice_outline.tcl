@@ -74,6 +74,22 @@ set rows    [expr {2 * int(ceil($height / $site_y / 2))}]
 set width   [expr {$columns * $site_x}]
 set height  [expr {$rows * $site_y}]
 
+puts [format "Slice core derived %10.3f x %.3f um" $width $height]
+
+# Fixed outline
+# Since the RTL freeze the core is fixed, so the top keeps its die. A
+# netlist that needs more than the fixed core at the target utilization
+# stops the floorplan.
+if {[info exists ::env(SLICE_CORE_SIZE)]} {
+  lassign $::env(SLICE_CORE_SIZE) fixed_width fixed_height
+  if {$width * $height > $fixed_width * $fixed_height * 1.005} {
+    utl::error FLW 902 [format "the netlist needs a core of %.3f x %.3f um, over the fixed %.3f x %.3f um" \
+      $width $height $fixed_width $fixed_height]
+  }
+  set width  $fixed_width
+  set height $fixed_height
+}
+
 # ------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------

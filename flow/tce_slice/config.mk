@@ -45,6 +45,7 @@ export LAYER_PARASITICS_FILE = $(SCRIPTS)/slice_rc.tcl
 # about 1.59 to 1 leaves that column about 100 um wide in the 1.6 to 1 die.
 export PRE_FLOORPLAN_TCL     = $(SCRIPTS)/slice_outline.tcl
 export SLICE_UTILIZATION     = 62
+export SLICE_CORE_SIZE       = 262.062 165.240
 export CORE_ASPECT_RATIO     = 0.6286
 export CORE_MARGIN           = 2.16
 
