@@ -54,6 +54,19 @@ name  = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 # ------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------
+
+# The top's dispatcher has already checked the slice and reserved fields of
+# both descriptors and chosen the slice, so the slice never reads them.
+[[allow]]
+what   = "unread_input"
+names  = ["task_data[90]", "task_data[91]", "task_data[92]", "task_data[93]",
+          "task_data[94]", "task_data[95]", "task_data[122]", "task_data[123]",
+          "task_data[124]", "task_data[125]", "task_data[126]", "task_data[127]"]
+reason = "slice (27:26) and reserved (31:28) fields of both list descriptors, which the top's dispatcher checks before it sends a task"
+
+# ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
 
