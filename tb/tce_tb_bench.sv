@@ -44,6 +44,7 @@ package tce_tb_bench_pkg;
     bit          early_ready_reported;
     realtime     release_edges [$];
     bit          first_read_busy;
+    realtime     core_reset_time;
 
     // Count stream
     int          drain_index;
@@ -77,6 +78,7 @@ package tce_tb_bench_pkg;
       cycles_since_release = 0;
       early_ready_reported = 1'b0;
       first_read_busy      = 1'b0;
+      core_reset_time      = 0;
       drain_index          = 0;
       drain_mismatches     = 0;
       split_drain          = 0;
@@ -614,15 +616,52 @@ package tce_tb_bench_pkg;
     task core_reset_assert();
       drive_resets(1'b0, vif.presetn);
       model.core_reset();
+      core_reset_time = $realtime;
     endtask
 
-    // Core reset of minimum length, with a task and an APB read placed in the first cycle after it
-    task core_reset_pulse(input bit first_cycle_checks = 1'b1);
+    // The reset synchronizer clears as rst_n falls and task_ready is gated by it, so a task
+    // presented in the cycle in which rst_n falls must not be taken at the edge that closes
+    // the cycle. Tasks taken before are dropped with the rest of the core's tasks.
+    task core_reset_in_handshake(input int offset_ps);
+      int waited;
+      int sent;
+
+      waited = 0;
+      do begin
+        settle_clk();
+        waited++;
+      end while (!(vif.task_valid && vif.task_ready) && waited < 2000);
+      if (waited >= 2000) begin
+        fail("no task handshake cycle in 2000 cycles for the core reset");
+      end
+
+      #(offset_ps * 1ps);
+      core_reset_assert();
+      sent = task_driver.sent;
+      #((clk_period_ps - offset_ps - 2) * 1ps);
+      if (vif.task_ready) begin
+        fail($sformatf("task_ready still high before the edge after rst_n fell %0d ps into the cycle", offset_ps));
+      end
+
+      settle_clk();
+      if (task_driver.sent != sent) begin
+        fail($sformatf("task taken at the edge after rst_n fell %0d ps into its cycle", offset_ps));
+      end
+      task_driver.flush();
+    endtask
+
+    // Core reset of minimum length, with a task and an APB read placed in the first cycle after it.
+    // A handshake offset of 0 or more asserts the reset inside a task handshake cycle.
+    task core_reset_pulse(input bit first_cycle_checks = 1'b1, input int handshake_offset_ps = -1);
       realtime release_at;
       realtime last_edge;
 
-      core_reset_assert();
-      release_at   = $realtime + RESET_NS * 1ns;
+      if (handshake_offset_ps >= 0) begin
+        core_reset_in_handshake(handshake_offset_ps);
+      end else begin
+        core_reset_assert();
+      end
+      release_at   = core_reset_time + RESET_NS * 1ns;
       last_edge = last_pclk_edge(release_at);
       if (first_cycle_checks) begin
         first_read_busy = 1'b1;

@@ -195,6 +195,9 @@ package tce_tb_tests_pkg;
       int          range_start [$];
       int          range_length [$];
       int          ar_count;
+      int          merge_start;
+      int          merge_length;
+      int          search_word;
 
       long_count  = '{300, 400, 401};
       long_step   = '{11, 13, 13};
@@ -365,6 +368,21 @@ package tce_tb_tests_pkg;
         task_driver.push(list_task(2, 24, 12, take_vertex(), take_vertex()));
         task_driver.push(list_task(2, 12, 24, take_vertex(), take_vertex()));
 
+        // Slice 0 at ratio 1: a merge, then a search whose short list has one ID in its
+        // first word and whose one-word long list lies in the bank of the short list's
+        // second word. Probes to that bank hold back the stream read of that word, so the
+        // first ID can be resolved before the second word has arrived.
+        if (round == 1) begin
+          for (int number = 0; number < 40; number++) begin
+            merge_start  = 64 + (number * 379) % 1700;
+            merge_length = 16 + (number * 13) % 48;
+            search_word  = ((merge_start + merge_length) / 32 + 2) * 8 + 3;
+            task_driver.push(range_task(0, merge_start, merge_length, merge_start + 5 + number % 8,
+                                        merge_length));
+            task_driver.push(range_task(0, 4 * search_word + 4, 4, 4 * search_word + 3, 2));
+          end
+        end
+
         // Lists of the pieced and single-beat fills, which merge at every ratio
         if (round > 0) begin
           wait_tasks_done();
@@ -499,6 +517,19 @@ package tce_tb_tests_pkg;
       reg_write(REG_ECC_INJECT_HI, ECC_ARM | {25'b0, mask[38:32]});
     endtask
 
+    // A long list, a short list past its end and a short list inside it
+    function void stage_search_lists(input int slice);
+      logic [31:0] long_ids [$];
+      logic [31:0] list [$];
+
+      arithmetic_list(long_ids, 100, 32'h0B00_0000 + 32'(slice) * 32'h10_0000, 7);
+      stage_list(slice, 2064, long_ids);
+      arithmetic_list(list, 3, long_ids[99] + 10, 10);
+      stage_list(slice, 2164, list);
+      list = '{long_ids[10], long_ids[40] + 1, long_ids[70], long_ids[95] + 1};
+      stage_list(slice, 2168, list);
+    endfunction
+
     task test_counts();
       logic [31:0] list [$];
       logic [31:0] source [$];
@@ -506,6 +537,10 @@ package tce_tb_tests_pkg;
       int          match_count [$];
       logic [31:0] first_count;
       logic [31:0] second_count;
+      logic [31:0] long_descriptor;
+      logic [31:0] short_descriptor;
+      logic [31:0] list_a;
+      logic [31:0] list_b;
 
       power_on_reset();
       start_checks();
@@ -523,7 +558,8 @@ package tce_tb_tests_pkg;
       list = '{32'd100, 32'd9000};
       stage_list(2, 2052, list);
       for (int slice = 0; slice < SLICES; slice++) begin
-        fill(slice, 0, (slice == 2) ? 129 : 128, image_address(slice, 0));
+        stage_search_lists(slice);
+        fill(slice, 0, 137, image_address(slice, 0));
       end
       wait_init();
       task_driver.valid_percent = 100;
@@ -616,17 +652,28 @@ package tce_tb_tests_pkg;
       end
       check_counters();
 
-      // Drain while tasks run; each of their results lands wholly in one of two drains
+      // Drain while tasks run; each of their results lands wholly in one of two drains.
+      // The tasks that meet the drain's start search, so lanes that hold a result wait
+      // at each way a search ends: past the long list's last word in slices 0 and 1,
+      // and on the short list's last ID in slices 2 and 3.
+      reg_write(REG_GALLOP_RATIO, 32'd4);
       for (int number = 0; number < 128; number++) begin
         source.push_back(32'd3000 + 32'(number) * 2);
         destination.push_back(32'd3001 + 32'(number) * 2);
         split_index[3000 + number * 2] = 1'b1;
         split_index[3001 + number * 2] = 1'b1;
-        match_count.push_back(model.common_ids(make_descriptor(list_start[number % 4][number % 32], 64, number % 4),
-                                               make_descriptor(list_start[number % 4][(number + 11) % 32], 64,
-                                                               number % 4)));
-        task_driver.push(list_task(number % 4, number % 32, (number + 11) % 32, source[number],
-                                   destination[number]));
+        if (number >= 32 && number < 112) begin
+          long_descriptor  = make_descriptor(2064, 100, number % 4);
+          short_descriptor = (number % 4 < 2) ? make_descriptor(2164, 3, number % 4)
+                                              : make_descriptor(2168, 4, number % 4);
+          list_a           = ((number / 4) % 2 == 0) ? long_descriptor : short_descriptor;
+          list_b           = ((number / 4) % 2 == 0) ? short_descriptor : long_descriptor;
+        end else begin
+          list_a = make_descriptor(list_start[number % 4][number % 32], 64, number % 4);
+          list_b = make_descriptor(list_start[number % 4][(number + 11) % 32], 64, number % 4);
+        end
+        match_count.push_back(model.common_ids(list_a, list_b));
+        task_driver.push(make_task(source[number], destination[number], list_a, list_b));
       end
       wait_sent(32);
       split_drain = 1;
@@ -766,9 +813,14 @@ package tce_tb_tests_pkg;
       check_counters();
 
       // PSLVERR and no effect while the core is in reset, then a read or a write begun
-      // in each of the first pclk cycles after the reset ends
+      // in each of the first pclk cycles after the reset ends. The reset falls early in
+      // a task handshake cycle.
       reg_write(REG_GALLOP_RATIO, 32'h9);
-      core_reset_assert();
+      for (int number = 0; number < 8; number++) begin
+        task_driver.push(make_task(32'd20 + 32'(number), 32'd9998, make_descriptor(0, 0, 0),
+                                   make_descriptor(0, 0, 0)));
+      end
+      core_reset_in_handshake(100);
       wait_pclk(3);
       for (int access = 0; access < 2; access++) begin
         apb.transfer(access[0], access[0] ? REG_WINDOW_BASE : REG_GALLOP_RATIO, 32'h1234_5678, data,
@@ -776,6 +828,18 @@ package tce_tb_tests_pkg;
         if (!error || aborted) begin
           fail($sformatf("%s during a core reset completed without PSLVERR", access_name(access[0])));
         end
+      end
+
+      // APB reset inside the core reset, so both are low together, and a write set up as
+      // presetn rises. The slave leaves reset still waiting for an old acknowledge to fall,
+      // and must then see the core reset and answer with PSLVERR.
+      drive_resets(1'b0, 1'b0);
+      model.power_on();
+      #(RESET_NS * 1ns);
+      drive_resets(1'b0, 1'b1);
+      apb.transfer(1'b1, REG_WINDOW_BASE, 32'h0000_4321, data, error, aborted);
+      if (!error || aborted) begin
+        fail("write begun as presetn rose inside a core reset completed without PSLVERR");
       end
       drive_resets(1'b1, vif.presetn);
       wait_pclk(4);
@@ -1050,9 +1114,11 @@ package tce_tb_tests_pkg;
       wait_sent(100);
       reg_write(REG_CTRL, 32'h0);
       wait_sent(140);
+      for (int number = 0; number < 16; number++) begin
+        task_driver.push(list_task(1 + number % 3, number, (number + 5) % 16, take_vertex(), take_vertex()));
+      end
       axi.pause_after(0);
-      task_driver.flush();
-      core_reset_pulse();
+      core_reset_pulse(1'b1, clk_period_ps - 20);
       wait_clk(200);
       axi.resume();
       check_init();
