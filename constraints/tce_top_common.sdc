@@ -103,7 +103,7 @@ set_output_delay {*}$apb  -min 0           [get_ports scan_out[35]]
 # ------------------------------------------------------------
 
 # Time the synchronizers' clear arcs, so that the paths from each reset pin
-# through a synchronizer to the handshake ports below exist in both modes.
+# through a synchronizer to the register behind it are bounded below.
 set sta_preset_clear_arcs_enabled 1
 
 set resets [get_ports {rst_n presetn}]
@@ -116,20 +116,6 @@ set_max_delay $core_period -ignore_clock_latency -from $resets
 # The release is retimed in each domain, so hold from the reset pins has no
 # meaning.
 set_false_path -hold -from $resets
-
-# task_ready and count_valid are ANDed with the core synchronizer output,
-# which falls with rst_n before any clock edge. The partner samples them at
-# its next edge, so the path gets one period, from which the timer takes the
-# port's output budget.
-set_max_delay $core_period -from [get_ports rst_n] -to [get_ports {task_ready count_valid}]
-
-# axi_arvalid and axi_rready are ANDed with the power-on synchronizer output,
-# which either reset pin can clear, and are bounded alike.
-set_max_delay $core_period -from $resets -to [get_ports {axi_arvalid axi_rready}]
-
-# apb_pready is ANDed with the presetn synchronizer output and gets one APB
-# period.
-set_max_delay $apb_period -from [get_ports presetn] -to [get_ports apb_pready]
 
 # ------------------------------------------------------------
 # Clock-domain crossings

@@ -84,8 +84,9 @@ that test exists and passes on the design at the commit of this table.
      - From a random power-up state ``axi_arvalid`` may be 1 at the first
        edge; a task taken as ``rst_n`` falls is dropped.
      - high
-     - Handshake outputs are ANDed with their reset synchronizer output,
-       bounded by a maximum delay with its reason.
+     - Handshake outputs are ANDed with the register behind their reset
+       synchronizer, so they fall at a clock edge and a transfer taken at that
+       edge is taken on both sides.
      - bench ``test=reset_both``, ``test=reset_core``, ``test=apb``; a task
        taken in the cycle that ``rst_n`` falls is not yet tested
      - partly covered

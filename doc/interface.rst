@@ -155,6 +155,10 @@ updates during a drain                      held until the drain ends; the
 APB access during a core reset              PSLVERR, no effect
 APB access and core reset released          PSLVERR possible at the first three
                                             ``pclk`` edges, then normal
+task or count transfer as ``rst_n`` falls   taken on both sides if at the first
+                                            ``clk`` edge after the fall, then
+                                            dropped with the core's tasks and
+                                            counts; none at later edges
 fill into a bank that lanes read            the order of the fill's writes and
                                             the lanes' reads is free; a task
                                             that reads a region being filled

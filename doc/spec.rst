@@ -607,10 +607,13 @@ Clock      ``func``               ``shift``            Uncertainty (hold/setup)
 ----------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. All other flops use a synchronous reset or
-none. The core reset reaches the slices through two spine stages and the
-slice's pin register, and the top's own logic takes it through three
-registers, so both levels leave reset in the same cycle. Every clock gate
+synchronizer in its own domain. The synchronizer output feeds one register,
+and only that register's output fans out, so a reset pin reaches nothing but
+the synchronizer chains. All other flops use a synchronous reset or none.
+The core reset passes one more register, from which it reaches the slices
+through two spine stages and the slice's pin register, and the top's own
+logic takes it through three registers, so both levels leave reset in the
+same cycle. Every clock gate
 opens while its domain's reset is asserted, so each gated register sees the
 reset.
 
@@ -643,25 +646,29 @@ both together                both low together for 4 ``pclk`` periods
 ===========================  ==============================================
 
 The handshake outputs ``task_ready``, ``count_valid`` and ``apb_pready`` are
-ANDed with their domain's reset synchronizer output, which falls with the
-reset pin, so no port accepts a transfer once its reset is asserted. A
-transfer that meets the falling edge of ``rst_n`` is dropped with the rest of
-the core's tasks and counts. The AXI channel state (``axi_arvalid`` and its
+ANDed with the register behind their domain's reset synchronizer, so each
+port falls at the first rising edge of its clock after the reset is
+asserted, and never between edges. A transfer taken at that edge is taken
+on both sides of the port, because the logic behind the port is reset at
+later edges, and a task or count taken then is dropped with the rest of the
+core's tasks and counts. The AXI channel state (``axi_arvalid`` and its
 address, ``axi_rready``, the owed-beat count and the discard flag) is reset
 only at power-on, and ``axi_arvalid`` and ``axi_rready`` are ANDed with the
-power-on synchronizer output. During and after a core reset alone the channel
+register behind the power-on synchronizer. During and after a core reset alone the channel
 holds a pending ``axi_arvalid`` until ``axi_arready``, keeps ``axi_rready``
 at 1, and discards R beats until the owed count is zero; no new AR is issued
 before then. Both sides of the AXI port therefore see every handshake alike.
 
 An APB access while the core is in reset, as seen through a synchronizer in
 ``pclk``, completes with PSLVERR and has no effect. The core leaves reset on
-the fifth ``clk`` edge after ``rst_n`` rises, and the APB slave sees that two
+the seventh ``clk`` edge after ``rst_n`` rises, and the APB slave sees that two
 ``pclk`` edges later, so an access whose setup phase is sampled at one of the
 first three rising ``pclk`` edges after ``rst_n`` rises may also complete with
-PSLVERR. From the fourth edge on, it completes normally. An access whose
-setup phase falls in the first two ``pclk`` cycles after ``presetn`` rises is
-taken from its access phase with one wait state.
+PSLVERR. From the fourth edge on, it completes normally. The APB slave
+leaves reset on the third rising ``pclk`` edge after ``presetn`` rises. An
+access whose setup phase is sampled at one of those three edges is taken at
+the fourth edge, from its access phase, and completes normally with one
+added wait state for each edge by which it started early.
 
 7.3 Scan and clock gating
 -------------------------
@@ -683,7 +690,7 @@ Chains                Use
 Clock gates are ASAP7 ICG cells behind ``tce_clock_gate``, with ``scan_en`` as
 their test enable. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case
 analysis, and in ``func`` both are 0. ``test_mode`` makes each reset
-synchronizer pass its reset pin through.
+synchronizer pass its reset pin through to the register behind it.
 
 7.4 Timing budgets
 ------------------
@@ -700,8 +707,9 @@ Ports                               Input      Output     Load
 ==================================  =========  =========  ==================
 
 Every port is driven by a BUFx2_ASAP7_75t_R. The top registers every port
-input and output, with only the reset AND of section 7.2 between a handshake
-register and its port.
+input and output, with only the AND of section 7.2 between a handshake
+register and its port, whose other input is also a register of the port's
+clock.
 
 Every slice input meets a register at the pin and every slice output leaves
 one, so each slice port is given 20% of the ``clk`` period outside the slice
@@ -710,9 +718,9 @@ arrival. That covers about 85 ps of clock-to-output of the spine register
 beside the pins, 40 ps of wire, and 40 ps of clock tree difference between
 the levels. The top's tree is balanced to the slice's insertion delay.
 
-The paths from each reset pin through its synchronizer's clear to the
-handshake outputs are bounded by a maximum delay of one period of the port's
-clock, so a port stops accepting within one cycle of its reset. The request,
+The paths from each reset pin end at its synchronizers, and are bounded by
+a maximum delay of one ``clk`` period, so that every synchronizer of a reset
+is cleared within the same cycle. The request,
 acknowledge and core-ready signals between ``pclk`` and ``clk`` pass
 two-flop synchronizers, and each crossing is bounded by a maximum delay of
 one ``clk`` period.

@@ -57,9 +57,12 @@ module tce_top #(
   // ----------------------------------------------------------
 
   logic       core_sync_n;
+  logic       apb_sync_n;
+  logic       power_on_sync_n;
+  logic       core_held_n;
   logic       apb_rst_n;
   logic       power_on_rst_n;
-  logic [2:0] core_pipe;
+  logic [3:0] core_pipe;
   logic       top_rst_n;
 
   tce_reset_sync u_core_reset_sync (
@@ -73,7 +76,7 @@ module tce_top #(
     .clk       (pclk),
     .rst_in_n  (presetn),
     .test_mode (test_mode),
-    .rst_out_n (apb_rst_n)
+    .rst_out_n (apb_sync_n)
   );
 
   // Power-on is both resets low together
@@ -81,16 +84,30 @@ module tce_top #(
     .clk       (clk),
     .rst_in_n  (rst_n | presetn),
     .test_mode (test_mode),
-    .rst_out_n (power_on_rst_n)
+    .rst_out_n (power_on_sync_n)
   );
 
-  // Three stages here match the two spine stages and the slice pin
-  // register, so the top and the slices leave reset together.
+  // Each synchronizer output feeds one register before it fans out, so a
+  // reset pin reaches nothing but the synchronizer chains, and the handshake
+  // ports fall at a clock edge, before the logic behind them is reset.
   always_ff @(posedge clk) begin
-    core_pipe <= {core_pipe[1:0], core_sync_n};
+    core_held_n    <= core_sync_n;
+    power_on_rst_n <= power_on_sync_n;
   end
 
-  assign top_rst_n = core_pipe[2];
+  always_ff @(posedge pclk) begin
+    apb_rst_n <= apb_sync_n;
+  end
+
+  // The spine trunk takes the reset from the first stage here, which stands
+  // between the port logic in the west column and the trunk. The three
+  // stages after it match the two spine stages and the slice pin register,
+  // so the top and the slices leave reset together.
+  always_ff @(posedge clk) begin
+    core_pipe <= {core_pipe[2:0], core_held_n};
+  end
+
+  assign top_rst_n = core_pipe[3];
 
   // ----------------------------------------------------------
   // APB slave and registers
@@ -218,7 +235,7 @@ module tce_top #(
   logic [1:0]   results_arrived;
   logic         dispatch_idle;
 
-  assign task_ready = queue_ready && core_sync_n;
+  assign task_ready = queue_ready && core_held_n;
 
   tce_task_queue u_task_queue (
     .clk             (clk),
@@ -348,7 +365,7 @@ module tce_top #(
   logic        count_out_valid;
   logic        accumulator_idle;
 
-  assign count_valid = count_out_valid && core_sync_n;
+  assign count_valid = count_out_valid && core_held_n;
 
   tce_count_acc u_count_acc (
     .clk              (clk),
@@ -414,7 +431,7 @@ module tce_top #(
   ) u_spine_trunk (
     .clk               (clk),
     .scan_en           (scan_en),
-    .rst_in_n          (core_sync_n),
+    .rst_in_n          (core_pipe[0]),
     .rst_out_n         (trunk_rst_n),
     .gallop_ratio_in   (gallop_ratio),
     .gallop_ratio_out  (trunk_gallop_ratio),
