@@ -92,6 +92,43 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each released through its own synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.request", "u_regs.ack"]
+reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_pipe[3]"]
+reason = "core reset state, a registered level, read by the APB slave through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.request_addr", "u_apb_slave.request_wdata", "u_apb_slave.request_write"]
+reason = "held from the request until the acknowledge returns, and taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+to     = ["u_apb_slave.prdata"]
+reason = "held from the acknowledge until the request falls, and taken in pclk on the synchronized acknowledge"
+
+# ------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+          "axi_araddr[5]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+          "axi_arsize", "axi_arburst", "axi_arid"]
+reason = "every burst starts on a 64-byte beat, has at most 16 beats of 64 bytes, is incrementing and uses ID 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "axi_rid", "axi_rlast"]
+reason = "registers are word-aligned, an access starts at PSEL alone, and with one ID and the slave's beat count the engine needs neither RID nor RLAST"
+
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
