@@ -16,9 +16,9 @@ a horizontal spine runs east from the column between two rows of slices.
 ``u_slice0`` and ``u_slice1`` sit above the spine, ``u_slice2`` and
 ``u_slice3`` below it, and all slice pin edges face the spine. Every size
 below follows from the slice abstract and the settings of the top's flow,
-so a new slice outline gives a new die when the flow is run again. The
-figures are those of the routed four-lane slice, 264.708 x 168.480 um at
-62% utilization, with its abstract and timing views.
+so a new slice outline gives a new die when the flow is run again. Since
+the RTL freeze the slice core is fixed at 262.062 x 165.240 um, the outline
+derived at 62% utilization, and the die below is the design's.
 
 The die height is the two slice rows, the spine and a margin of 2.16 um
 (8 rows) on each side. The spine is 70 um rounded up to whole rows. The
@@ -29,16 +29,17 @@ outline figures are listed in the following table.
 ==============================  ==============================================
 Item                            Value
 ==============================  ==============================================
-Slice                           264.708 x 168.480 um (624 rows)
-Spine                           70.200 um (260 rows), y 170.640 to 240.840
-Die height                      2 x 2.16 + 2 x 168.480 + 70.200 = 411.480 um
-West column                     1.6 x 411.480 - 4.32 - 2 x 264.708 - 12,
-                                rounded down, 112.608 um
-Channel between row slices      11.964 um (12 um rounded down to the M5
+Slice                           266.382 x 169.560 um (core 262.062 x
+                                165.240 um, 612 rows)
+Spine                           70.200 um (260 rows), y 171.720 to 241.920
+Die height                      2 x 2.16 + 2 x 169.560 + 70.200 = 413.640 um
+West column                     1.6 x 413.640 - 4.32 - 2 x 266.382 - 12,
+                                rounded down, 112.704 um
+Channel between row slices      11.970 um (12 um rounded down to the M5
                                 pitch at the east slice)
-Core                            (2.160, 2.160) to (656.154, 409.320) um, the
+Core                            (2.160, 2.160) to (659.610, 411.480) um, the
                                 east edge rounded up to whole sites
-Die width                       656.154 + 2.160 = 658.314 um (1.600:1)
+Die width                       659.610 + 2.160 = 661.770 um (1.600:1)
 ==============================  ==============================================
 
 Utilization is counted as sign-off counts it, cells, taps and macros over
@@ -65,12 +66,12 @@ table.
 ==================================  ======  =====================  =======
 Instance                            Orient  Lower left (um)        Master
 ==================================  ======  =====================  =======
-``u_count_acc.g_bank[0].u_bank``    R180    (4.176, 240.608)       2048x39
-``u_count_acc.g_bank[1].u_bank``    MX      (37.104, 240.608)      2048x39
-``u_count_acc.g_bank[2].u_bank``    R180    (57.552, 240.608)      2048x39
-``u_count_acc.g_bank[3].u_bank``    MX      (90.480, 240.608)      2048x39
-``u_task_queue.u_high``             MY      (4.176, 128.544)       256x64
-``u_task_queue.u_low``              R0      (33.504, 128.544)      256x64
+``u_count_acc.g_bank[0].u_bank``    R180    (4.176, 242.768)       2048x39
+``u_count_acc.g_bank[1].u_bank``    MX      (37.152, 242.768)      2048x39
+``u_count_acc.g_bank[2].u_bank``    R180    (57.600, 242.768)      2048x39
+``u_count_acc.g_bank[3].u_bank``    MX      (90.576, 242.768)      2048x39
+``u_task_queue.u_high``             MY      (4.176, 129.600)       256x64
+``u_task_queue.u_low``              R0      (33.552, 129.600)      256x64
 ==================================  ======  =====================  =======
 
 Every macro keeps a 2 um halo free of rows, so the space between the last
@@ -85,10 +86,10 @@ name. The placement is listed in the following table.
 ============  ======  =====================  =====================
 Instance      Orient  Lower left (um)        Pin edge
 ============  ======  =====================  =====================
-``u_slice0``  R0      (114.768, 240.840)     south, on the spine
-``u_slice1``  R0      (391.440, 240.840)     south, on the spine
-``u_slice2``  MX      (114.768, 2.160)       north, on the spine
-``u_slice3``  MX      (391.440, 2.160)       north, on the spine
+``u_slice0``  R0      (114.864, 241.920)     south, on the spine
+``u_slice1``  R0      (393.216, 241.920)     south, on the spine
+``u_slice2``  MX      (114.864, 2.160)       north, on the spine
+``u_slice3``  MX      (393.216, 2.160)       north, on the spine
 ============  ======  =====================  =====================
 
 The channel between the two slices of a row is the only channel between
@@ -98,9 +99,9 @@ partitions.
 ==========
 
 The 40 x 40 um keep-out is centred on the spine at the slice channel. Its
-centre is at x = 114.768 + 264.708 + 11.964 / 2 = 385.458 um, which is 56.3
-um east of the die centre (329.157 um), half the west column's width. The
-box runs from (365.458, 185.740) to (405.458, 225.740) um, so the strips of
+centre is at x = 114.864 + 266.382 + 11.970 / 2 = 387.231 um, which is 56.3
+um east of the die centre (330.885 um), half the west column's width. The
+box runs from (367.231, 186.820) to (407.231, 226.820) um, so the strips of
 spine above and below it are 15.1 um high. The slice pins keep 25 um from
 both ends of each pin edge, so the nearest pins of ``u_slice0`` and
 ``u_slice1`` stand 11.0 um west and 11.0 um east of the box.
@@ -311,11 +312,11 @@ The placed top is held to the targets in the following table.
 ==============================  ==============================================
 Target                          Value
 ==============================  ==============================================
-Die                             658.314 x 411.480 um, 1.600:1
-Keep-out                        (365.458, 185.740) to (405.458, 225.740) um,
+Die                             661.770 x 413.640 um, 1.600:1
+Keep-out                        (367.231, 186.820) to (407.231, 226.820) um,
                                 no cells, no rows, routing blockages on M1 to
                                 M4, no M6 supply shapes
-Channel between row slices      at most 12 um (11.964 um)
+Channel between row slices      at most 12 um (11.970 um)
 Slice orientations              ``u_slice0`` and ``u_slice1`` R0,
                                 ``u_slice2`` and ``u_slice3`` MX
 Pin edges                       as in section 6, none on the north or east
