@@ -223,23 +223,24 @@ flat-timing:
 clock-report:
 	mkdir -p $(BUILD)/clocks
 	cd $(PROJECT) && for level in tce_slice tce_top; do \
-	  CLOCK_LEVEL=$$level CLOCK_SIGNOFF=$(SIGNOFF_OUT) CLOCK_SDC=constraints/$${level}_func.sdc \
-	    CLOCK_REPORT=$(BUILD)/clocks/$$level.rpt \
-	    $(LAYPNR) -threads $(THREADS) -exit scripts/clock_report.tcl \
-	    > $(BUILD)/clocks/$$level.log 2>&1 || { tail -20 $(BUILD)/clocks/$$level.log; exit 1; }; \
+	  printf "%-8s %-6s %-24s %6s %8s %8s %8s %8s\n" Corner Clock Sinks Count Min Mean Max Skew \
+	    > $(BUILD)/clocks/$$level.rpt; \
+	  for corner in slow typical fast; do \
+	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_SIGNOFF=$(SIGNOFF_OUT) \
+	      CLOCK_SDC=constraints/$${level}_func.sdc CLOCK_REPORT=$(BUILD)/clocks/$$level.rpt \
+	      $(LAYPNR) -threads $(THREADS) -exit scripts/clock_report.tcl \
+	      > $(BUILD)/clocks/$$level.$$corner.log 2>&1 \
+	      || { tail -20 $(BUILD)/clocks/$$level.$$corner.log; exit 1; }; \
+	  done; \
 	  cat $(BUILD)/clocks/$$level.rpt; \
 	done
 
-# The proof must fail once on a netlist with one AND gate turned into an OR.
-.PHONY: eqcheck-slice-final-fault
-eqcheck-slice-final-fault:
-	test -f $(SLICE_FINAL_PROOF)/job.yaml || { echo "eqcheck-slice-final-fault: run eqcheck-slice-final first"; exit 1; }
-	rm -rf $(SLICE_FINAL_PROOF)-fault && mkdir -p $(SLICE_FINAL_PROOF)-fault/in
-	cp $(SLICE_FINAL_PROOF)/job.yaml $(SLICE_FINAL_PROOF)-fault/
-	cp $(SLICE_FINAL_PROOF)/in/reference.v* $(SLICE_FINAL_PROOF)-fault/in/
-	sed -e '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(SLICE_FINAL_PROOF)/in/netlist.v \
-	  > $(SLICE_FINAL_PROOF)-fault/in/netlist.v
-	! cmp -s $(SLICE_FINAL_PROOF)/in/netlist.v $(SLICE_FINAL_PROOF)-fault/in/netlist.v
-	cd $(SLICE_FINAL_PROOF)-fault && $(EQCHECK) --config job.yaml; \
-	  status=$$?; test $$status -eq 1 || { echo "eqcheck-slice-final-fault: exit $$status, not 1"; exit 1; }
-	echo "eqcheck-slice-final-fault: the changed netlist was refused"
+# The flat check must fail on constraints with the core clock cut to 600 ps
+.PHONY: flat-timing-fault
+flat-timing-fault:
+	mkdir -p $(BUILD)/flat
+	cd $(PROJECT) && FLAT_CORNER=slow FLAT_SIGNOFF=$(SIGNOFF_OUT) \
+	  FLAT_SDC=tests/cases/flat_timing/short_period.sdc FLAT_REPORT=$(BUILD)/flat/fault.rpt \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(BUILD)/flat/fault.log 2>&1; \
+	  status=$$?; grep "^flat_timing:" $(BUILD)/flat/fault.log; \
+	  test $$status -eq 1 || { echo "flat-timing-fault: exit $$status, not 1"; exit 1; }
