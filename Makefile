@@ -14,7 +14,7 @@ CHECK   := openroad -no_splash -exit
 
 .PHONY: help ci bench lane-bench cycle-model xprop mutants \
         early-slice early-top check-floorplan check-floorplan-faults scan scan-faults equivalence-slice \
-        equivalence-slice-final equivalence-slice-final-fault flat-timing clock-report signoff
+        equivalence-slice-final equivalence-slice-final-fault flat-timing flat-timing-fault clock-report signoff
 
 help:
 	@echo "make ci               the checks that CI runs"
@@ -114,4 +114,4 @@ signoff:
 	$(MAKE) top-final
 	$(SIGNOFF) signoff/tce_slice.toml -j $(JOBS) --out $(BUILD)/signoff/tce_slice
 	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS) --out $(BUILD)/signoff/tce_top
-	$(MAKE) flat-timing clock-report scan check-floorplan
+	$(MAKE) flat-timing flat-timing-fault clock-report scan check-floorplan
