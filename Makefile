@@ -27,7 +27,11 @@ help:
 	@echo "make early-slice      sign-off early checks on the placed slice"
 	@echo "make early-top        sign-off early checks on the placed top"
 	@echo "make check-floorplan  floorplan and scan targets of the placed levels"
-	@echo "make signoff          every level from a clean checkout to sign-off"
+	@echo "make equivalence-slice-final  laid-out slice netlist proved equal to the RTL"
+	@echo "make flat-timing      flat timing of the top with the slices' netlists"
+	@echo "make flat-timing-fault  the flat check on a cut clock period, which must fail"
+	@echo "make clock-report     clock insertion delay and skew of each level"
+	@echo "make signoff          every level to GDS, sign-off and the own checks"
 
 # ------------------------------------------------------------
 # Function
