@@ -665,10 +665,12 @@ the seventh ``clk`` edge after ``rst_n`` rises, and the APB slave sees that two
 ``pclk`` edges later, so an access whose setup phase is sampled at one of the
 first three rising ``pclk`` edges after ``rst_n`` rises may also complete with
 PSLVERR. From the fourth edge on, it completes normally. The APB slave
-leaves reset on the third rising ``pclk`` edge after ``presetn`` rises. An
-access whose setup phase is sampled at one of those three edges is taken at
-the fourth edge, from its access phase, and completes normally with one
-added wait state for each edge by which it started early.
+leaves reset on the third rising ``pclk`` edge after ``presetn`` rises, and
+its acknowledge synchronizer, which starts high, shows the acknowledge low
+two edges later. An access whose setup phase is sampled at one of the first
+five rising ``pclk`` edges after ``presetn`` rises is therefore held as if
+it had been set up at the sixth, with one added wait state for each edge by
+which it came early, and completes normally.
 
 7.3 Scan and clock gating
 -------------------------
