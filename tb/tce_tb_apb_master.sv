@@ -20,8 +20,14 @@ package tce_tb_apb_master_pkg;
 
     // Progress of the current access, for tests that act inside it
     int      access_cycle;
+    int      wait_states;
     realtime begin_time;
     realtime end_time;
+
+    // Last presetn assertion
+    realtime reset_time;
+    logic    ready_at_reset;
+    realtime last_edge_time;
 
     function new(virtual tce_tb_if bus);
       vif          = bus;
@@ -29,9 +35,13 @@ package tce_tb_apb_master_pkg;
       checking     = 1'b0;
       errors       = 0;
       accesses     = 0;
-      access_cycle = 0;
-      begin_time   = 0;
-      end_time     = 0;
+      access_cycle   = 0;
+      wait_states    = 0;
+      begin_time     = 0;
+      end_time       = 0;
+      reset_time     = 0;
+      ready_at_reset = 1'b0;
+      last_edge_time = 0;
     endfunction
 
     function void fail(input string message);
@@ -51,20 +61,32 @@ package tce_tb_apb_master_pkg;
     // Reset and ready checks
     // ----------------------------------------------------------
 
+    // Called by the bench just before it asserts presetn
+    function void reset_asserted();
+      reset_time     = $realtime;
+      ready_at_reset = vif.apb_pready;
+    endfunction
+
+    // pready holds its value up to the first pclk edge of an APB reset and is
+    // low after it. The access stays on the bus up to that edge, where it may
+    // still complete.
     task run();
       vif.apb_psel    = 1'b0;
       vif.apb_penable = 1'b0;
       fork
         forever begin
-          @(negedge vif.presetn);
-          vif.apb_psel    <= 1'b0;
-          vif.apb_penable <= 1'b0;
-        end
-        forever begin
           @(posedge vif.pclk);
-          if (checking && !vif.presetn && vif.apb_pready) begin
-            fail("pready high while presetn is asserted");
+          if (!vif.presetn && last_edge_time < reset_time) begin
+            if (checking && vif.apb_pready !== ready_at_reset) begin
+              fail($sformatf("pready changed from %0b to %0b between pclk edges after presetn fell",
+                             ready_at_reset, vif.apb_pready));
+            end
+            vif.apb_psel    <= 1'b0;
+            vif.apb_penable <= 1'b0;
+          end else if (checking && !vif.presetn && vif.apb_pready) begin
+            fail("pready high after the first pclk edge of an APB reset");
           end
+          last_edge_time = $realtime;
         end
       join_none
     endtask
@@ -73,16 +95,20 @@ package tce_tb_apb_master_pkg;
     // Transfer
     // ----------------------------------------------------------
 
-    // One access; aborted when presetn is asserted before it completes
+    // One access; aborted when presetn is asserted before it completes, unless it
+    // completes at the first pclk edge of the reset. An early access drives its
+    // setup phase even while presetn is still asserted.
     task transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                  output logic [31:0] read_data, output bit error, output bit aborted);
-      int waited;
+                  output logic [31:0] read_data, output bit error, output bit aborted,
+                  input bit early = 1'b0);
+      int      waited;
+      realtime previous_edge;
 
       read_data = '0;
       error     = 1'b0;
       aborted   = 1'b0;
 
-      while (!vif.presetn) begin
+      while (!vif.presetn && !early) begin
         @(posedge vif.pclk);
       end
 
@@ -100,8 +126,10 @@ package tce_tb_apb_master_pkg;
       begin_time   = $realtime;
       access_cycle = 2;
       if (!vif.presetn) begin
-        aborted      = 1'b1;
-        access_cycle = 0;
+        aborted         = 1'b1;
+        access_cycle    = 0;
+        vif.apb_psel    <= 1'b0;
+        vif.apb_penable <= 1'b0;
         return;
       end
       vif.apb_penable <= 1'b1;
@@ -109,10 +137,13 @@ package tce_tb_apb_master_pkg;
       // Wait states
       waited = 0;
       forever begin
+        previous_edge = $realtime;
         @(posedge vif.pclk);
-        if (!vif.presetn) begin
-          aborted      = 1'b1;
-          access_cycle = 0;
+        if (!vif.presetn && !(vif.apb_pready && reset_time > previous_edge)) begin
+          aborted         = 1'b1;
+          access_cycle    = 0;
+          vif.apb_psel    <= 1'b0;
+          vif.apb_penable <= 1'b0;
           return;
         end
         if (vif.apb_pready) begin
@@ -129,6 +160,7 @@ package tce_tb_apb_master_pkg;
 
       read_data    = vif.apb_prdata;
       error        = vif.apb_pslverr;
+      wait_states  = waited;
       end_time     = $realtime;
       access_cycle = 0;
       accesses++;

@@ -7,10 +7,11 @@ package tce_tb_axi_memory_pkg;
 
   class tce_tb_axi_memory;
 
-    // The core reset reaches the fill unit through its synchronizer and
-    // three registers, so the channel is judged by the reset rules only
-    // after this many cycles.
-    localparam int RESET_GRACE = 6;
+    // The core reset leaves the top's last reset register at the fifth clk
+    // edge after rst_n falls, so the fill unit and the channel act on it at
+    // the sixth, and the channel is judged by the reset rules from the
+    // seventh edge on.
+    localparam int RESET_GRACE = 7;
 
     // ----------------------------------------------------------
     // State
@@ -53,6 +54,12 @@ package tce_tb_axi_memory_pkg;
     logic [39:0]  ar_address_seen;
     logic [7:0]   ar_length_seen;
 
+    // Last power-on assertion
+    realtime      power_on_time;
+    logic         arvalid_at_power_on;
+    logic         rready_at_power_on;
+    realtime      last_edge_time;
+
     function new(virtual tce_tb_if bus);
       vif             = bus;
       arready_percent = 100;
@@ -68,6 +75,8 @@ package tce_tb_axi_memory_pkg;
       grace_left      = 0;
       held_valid      = 1'b0;
       ar_waiting      = 1'b0;
+      power_on_time   = 0;
+      last_edge_time  = 0;
     endfunction
 
     function void fail(input string message);
@@ -286,10 +295,30 @@ package tce_tb_axi_memory_pkg;
     // Clocked behaviour
     // ----------------------------------------------------------
 
-    task power_on();
-      if (checking && (vif.axi_arvalid || vif.axi_rready)) begin
-        fail($sformatf("arvalid %0b rready %0b while both resets are asserted", vif.axi_arvalid,
+    // Called by the bench just before both resets are low together
+    function void power_on_asserted();
+      power_on_time       = $realtime;
+      arvalid_at_power_on = vif.axi_arvalid;
+      rready_at_power_on  = vif.axi_rready;
+    endfunction
+
+    // arvalid and rready hold their values up to the first clk edge of a
+    // power-on reset and are low after it
+    function void check_power_on(input bit first_edge);
+      if (first_edge) begin
+        if (vif.axi_arvalid !== arvalid_at_power_on || vif.axi_rready !== rready_at_power_on) begin
+          fail($sformatf("arvalid %0b rready %0b at the first clk edge of a power-on reset, expected %0b %0b",
+                         vif.axi_arvalid, vif.axi_rready, arvalid_at_power_on, rready_at_power_on));
+        end
+      end else if (vif.axi_arvalid || vif.axi_rready) begin
+        fail($sformatf("arvalid %0b rready %0b after the first clk edge of a power-on reset", vif.axi_arvalid,
                        vif.axi_rready));
+      end
+    endfunction
+
+    task power_on(input bit first_edge);
+      if (checking) begin
+        check_power_on(first_edge);
       end
       burst_address.delete();
       burst_beats.delete();
@@ -307,11 +336,14 @@ package tce_tb_axi_memory_pkg;
 
     task clock_edge();
       longint beat_address;
+      bit     first_edge;
 
       cycle++;
+      first_edge     = last_edge_time < power_on_time;
+      last_edge_time = $realtime;
       if (!vif.rst_n && !vif.presetn) begin
         // Power-on: the NoC port is idle and forgets every burst
-        power_on();
+        power_on(first_edge);
         return;
       end
 

@@ -45,6 +45,13 @@ package tce_tb_bench_pkg;
     realtime     release_edges [$];
     bit          first_read_busy;
     realtime     core_reset_time;
+    realtime     last_clk_edge_time;
+    logic        ready_at_reset;
+    logic        valid_at_reset;
+
+    // Model resets due at the next clk edge
+    bit          core_reset_due;
+    bit          power_on_due;
 
     // Count stream
     int          drain_index;
@@ -79,6 +86,9 @@ package tce_tb_bench_pkg;
       early_ready_reported = 1'b0;
       first_read_busy      = 1'b0;
       core_reset_time      = 0;
+      last_clk_edge_time   = 0;
+      core_reset_due       = 1'b0;
+      power_on_due         = 1'b0;
       drain_index          = 0;
       drain_mismatches     = 0;
       split_drain          = 0;
@@ -166,6 +176,17 @@ package tce_tb_bench_pkg;
       #1ps;
     endtask
 
+    // True at the time of a rising edge of clk or pclk
+    function bit at_rising_edge();
+      longint now_ps;
+      longint clk_phase;
+      longint pclk_phase;
+      now_ps     = longint'($realtime / 1ps);
+      clk_phase  = now_ps - 1 - (clk_period_ps - clk_period_ps / 2);
+      pclk_phase = now_ps - pclk_offset_ps;
+      return (clk_phase >= 0 && clk_phase % clk_period_ps == 0) || (pclk_phase >= 0 && pclk_phase % PCLK_PS == 0);
+    endfunction
+
     // ----------------------------------------------------------
     // Monitors
     // ----------------------------------------------------------
@@ -190,28 +211,53 @@ package tce_tb_bench_pkg;
       if (vif.rst_n) begin
         cycles_since_release++;
       end
-      if (!checking) begin
-        return;
+      if (checking) begin
+        check_handshake_ports();
+        if (vif.task_valid && vif.task_ready) begin
+          on_task(vif.task_data);
+        end
+        if (vif.count_valid && vif.count_ready) begin
+          on_count(vif.count_data);
+        end
       end
 
-      // No transfer while the core is in reset or sweeping its counts
-      if (!vif.rst_n && vif.task_ready) begin
-        fail("task_ready high while rst_n is asserted");
+      // The model drops the core's tasks and counts at the first clk edge of a
+      // reset, after the transfers taken at that edge
+      if (power_on_due) begin
+        model.power_on();
+      end else if (core_reset_due) begin
+        model.core_reset();
       end
-      if (!vif.rst_n && vif.count_valid) begin
-        fail("count_valid high while rst_n is asserted");
+      power_on_due       = 1'b0;
+      core_reset_due     = 1'b0;
+      last_clk_edge_time = $realtime;
+    endfunction
+
+    // task_ready and count_valid hold their values up to the first clk edge of a
+    // core reset and are low after it. task_ready then stays low until the clear
+    // sweep ends.
+    function void check_handshake_ports();
+      if (!vif.rst_n && last_clk_edge_time < core_reset_time) begin
+        if (vif.task_ready !== ready_at_reset) begin
+          fail($sformatf("task_ready changed from %0b to %0b between clk edges after rst_n fell", ready_at_reset,
+                         vif.task_ready));
+        end
+        if (vif.count_valid !== valid_at_reset) begin
+          fail($sformatf("count_valid changed from %0b to %0b between clk edges after rst_n fell", valid_at_reset,
+                         vif.count_valid));
+        end
+      end else if (!vif.rst_n) begin
+        if (vif.task_ready) begin
+          fail("task_ready high after the first clk edge of a core reset");
+        end
+        if (vif.count_valid) begin
+          fail("count_valid high after the first clk edge of a core reset");
+        end
       end
       if (vif.rst_n && vif.task_ready && cycles_since_release <= SWEEP_CYCLES && !early_ready_reported) begin
         fail($sformatf("task_ready high %0d cycles after the core reset ended, before the clear sweep",
                        cycles_since_release));
         early_ready_reported = 1'b1;
-      end
-
-      if (vif.task_valid && vif.task_ready) begin
-        on_task(vif.task_data);
-      end
-      if (vif.count_valid && vif.count_ready) begin
-        on_count(vif.count_data);
       end
     endfunction
 
@@ -593,71 +639,112 @@ package tce_tb_bench_pkg;
     // simulator does not wake the design's asynchronous reset inputs on a
     // write through the virtual interface alone. The release history is
     // cleared here, not by a monitor, so that an access begun in the same
-    // time step already sees it.
-    function void drive_resets(input logic core, input logic apb);
-      if (core && !vif.rst_n) begin
+    // time step already sees it. A reset pin never changes at a rising clock
+    // edge, because the design's response to that is a race in simulation.
+    task drive_resets(input logic core_level, input logic apb_level);
+      while (at_rising_edge()) begin
+        #1ps;
+      end
+      if (core_level && !vif.rst_n) begin
         cycles_since_release = 0;
         early_ready_reported = 1'b0;
         release_edges.delete();
       end
-      vif.rst_n   = core;
-      vif.presetn = apb;
-      -> vif.reset_change;
-    endfunction
 
-    task power_on_reset();
+      // Handshake port values as each reset is asserted
+      if (!core_level && vif.rst_n) begin
+        core_reset_time = $realtime;
+        ready_at_reset  = vif.task_ready;
+        valid_at_reset  = vif.count_valid;
+      end
+      if (!apb_level && vif.presetn) begin
+        apb.reset_asserted();
+      end
+      if (!core_level && !apb_level && (vif.rst_n || vif.presetn)) begin
+        axi.power_on_asserted();
+      end
+
+      vif.rst_n   = core_level;
+      vif.presetn = apb_level;
+      -> vif.reset_change;
+    endtask
+
+    task power_on_assert();
       drive_resets(1'b0, 1'b0);
+      power_on_due = 1'b1;
+    endtask
+
+    // Both resets of minimum length together
+    task power_on_reset();
+      realtime asserted;
+      power_on_assert();
+      asserted = $realtime;
       task_driver.flush();
-      model.power_on();
-      #(RESET_NS * 1ns);
+      #(asserted + RESET_NS * 1ns - $realtime);
       drive_resets(1'b1, 1'b1);
     endtask
 
     task core_reset_assert();
       drive_resets(1'b0, vif.presetn);
-      model.core_reset();
-      core_reset_time = $realtime;
+      core_reset_due = 1'b1;
     endtask
 
-    // The reset synchronizer clears as rst_n falls and task_ready is gated by it, so a task
-    // presented in the cycle in which rst_n falls must not be taken at the edge that closes
-    // the cycle. Tasks taken before are dropped with the rest of the core's tasks.
-    task core_reset_in_handshake(input int offset_ps);
-      int waited;
-      int sent;
+    // A core reset asserted inside a task or count handshake cycle. The port holds
+    // up to the first clk edge, where the transfer is taken on both sides, and
+    // falls at that edge. The task or count is then dropped with the rest.
+    task core_reset_in_handshake(input int offset_ps, input bit on_counts = 1'b0);
+      string   port;
+      int      waited;
+      int      sent;
+      int      words;
+      realtime cycle_start;
 
+      port   = on_counts ? "count_valid" : "task_ready";
       waited = 0;
       do begin
         settle_clk();
         waited++;
-      end while (!(vif.task_valid && vif.task_ready) && waited < 2000);
+      end while (!(on_counts ? (vif.count_valid && vif.count_ready) : (vif.task_valid && vif.task_ready)) &&
+                 waited < 2000);
       if (waited >= 2000) begin
-        fail("no task handshake cycle in 2000 cycles for the core reset");
+        fail($sformatf("no %s handshake cycle in 2000 cycles for the core reset", on_counts ? "count" : "task"));
       end
 
+      cycle_start = $realtime;
       #(offset_ps * 1ps);
       core_reset_assert();
-      sent = task_driver.sent;
-      #((clk_period_ps - offset_ps - 2) * 1ps);
-      if (vif.task_ready) begin
-        fail($sformatf("task_ready still high before the edge after rst_n fell %0d ps into the cycle", offset_ps));
+      sent  = task_driver.sent;
+      words = drain_index;
+      #(cycle_start + (clk_period_ps - 3) * 1ps - $realtime);
+      if (!(on_counts ? vif.count_valid : vif.task_ready)) begin
+        fail($sformatf("%s fell before the clk edge after rst_n fell %0d ps into the cycle", port, offset_ps));
       end
 
       settle_clk();
-      if (task_driver.sent != sent) begin
-        fail($sformatf("task taken at the edge after rst_n fell %0d ps into its cycle", offset_ps));
+      if (on_counts && drain_index != words + 1) begin
+        fail($sformatf("%0d count words taken at the first clk edge after rst_n fell %0d ps into its cycle, expected 1",
+                       drain_index - words, offset_ps));
+      end
+      if (!on_counts && task_driver.sent != sent + 1) begin
+        fail($sformatf("%0d tasks taken at the first clk edge after rst_n fell %0d ps into its cycle, expected 1",
+                       task_driver.sent - sent, offset_ps));
+      end
+      if (vif.task_ready || vif.count_valid) begin
+        fail($sformatf("task_ready %0b count_valid %0b after the first clk edge of the core reset", vif.task_ready,
+                       vif.count_valid));
       end
       task_driver.flush();
     endtask
 
     // Core reset of minimum length, with a task and an APB read placed in the first cycle after it.
-    // A handshake offset of 0 or more asserts the reset inside a task handshake cycle.
-    task core_reset_pulse(input bit first_cycle_checks = 1'b1, input int handshake_offset_ps = -1);
+    // A handshake offset of 0 or more asserts the reset inside a task or count handshake cycle.
+    task core_reset_pulse(input bit first_cycle_checks = 1'b1, input int handshake_offset_ps = -1,
+                          input bit on_counts = 1'b0);
       realtime release_at;
       realtime last_edge;
 
       if (handshake_offset_ps >= 0) begin
-        core_reset_in_handshake(handshake_offset_ps);
+        core_reset_in_handshake(handshake_offset_ps, on_counts);
       end else begin
         core_reset_assert();
       end

@@ -13,12 +13,14 @@ package tce_tb_task_driver_pkg;
     int           valid_percent;
     int           sent;
     bit           presenting;
+    bit           dropping;
 
     function new(virtual tce_tb_if bus);
       vif           = bus;
       valid_percent = 100;
       sent          = 0;
       presenting    = 1'b0;
+      dropping      = 1'b0;
     endfunction
 
     function void push(input logic [127:0] word);
@@ -39,12 +41,12 @@ package tce_tb_task_driver_pkg;
       vif.task_data  = {$urandom, $urandom, $urandom, $urandom};
     endfunction
 
-    // Drop every task not yet taken, as a scheduler does when the engine is reset
+    // Drop every task not yet taken, as a scheduler does when the engine is reset.
+    // The stream acts on it at the next clk edge, after counting a transfer taken there.
     task flush();
+      dropping = 1'b1;
       @(posedge vif.clk);
-      pending.delete();
-      vif.task_valid <= 1'b0;
-      presenting      = 1'b0;
+      #1ps;
     endtask
 
     // ----------------------------------------------------------
@@ -59,6 +61,14 @@ package tce_tb_task_driver_pkg;
           if (vif.task_valid && vif.task_ready && presenting) begin
             void'(pending.pop_front());
             sent++;
+          end
+
+          if (dropping) begin
+            pending.delete();
+            vif.task_valid <= 1'b0;
+            presenting      = 1'b0;
+            dropping        = 1'b0;
+            continue;
           end
 
           // Valid stays until its transfer

@@ -709,6 +709,10 @@ package tce_tb_tests_pkg;
       return write ? "write" : "read";
     endfunction
 
+    function string outcome_name(input bit completed);
+      return completed ? "completed" : "aborted";
+    endfunction
+
     task check_write_read(input logic [11:0] address, input logic [31:0] value);
       reg_write(address, value);
       check_register(address);
@@ -833,8 +837,7 @@ package tce_tb_tests_pkg;
       // APB reset inside the core reset, so both are low together, and a write set up as
       // presetn rises. The slave leaves reset still waiting for an old acknowledge to fall,
       // and must then see the core reset and answer with PSLVERR.
-      drive_resets(1'b0, 1'b0);
-      model.power_on();
+      power_on_assert();
       #(RESET_NS * 1ns);
       drive_resets(1'b0, 1'b1);
       apb.transfer(1'b1, REG_WINDOW_BASE, 32'h0000_4321, data, error, aborted);
@@ -901,6 +904,7 @@ package tce_tb_tests_pkg;
 
       apb_core_reset_in_access();
       apb_reset_in_access();
+      apb_access_after_reset();
     endtask
 
     // Core reset asserted in each pclk cycle of a read and of a write
@@ -995,6 +999,8 @@ package tce_tb_tests_pkg;
       bit          error;
       bit          aborted;
       bit          transfer_done;
+      bit          completed;
+      string       message;
       realtime     start;
       logic [11:0] follow [3];
 
@@ -1035,16 +1041,34 @@ package tce_tb_tests_pkg;
         while (!transfer_done) begin
           @(posedge vif.pclk);
         end
+        completed = !aborted;
         #(start + RESET_NS * 1ns - $realtime);
         drive_resets(vif.rst_n, 1'b1);
 
-        // First access after the APB reset; a write cut by the reset may or may not have landed
+        // An access that completed, if only at the first pclk edge of the reset, was taken
+        if (completed && !step[0]) begin
+          if (error) begin
+            fail("read of WINDOW_BASE completed at an APB reset with PSLVERR");
+          end else begin
+            message = model.check_read(REG_WINDOW_BASE, data);
+            if (message != "") begin
+              fail($sformatf("read completed at an APB reset: %s", message));
+            end
+          end
+        end
+        $display("NOTE APB reset in cycle %0d of a %s: %s", 1 + step / 2, access_name(step[0]),
+                 outcome_name(completed));
+
+        // First access after the APB reset; an aborted write may or may not have landed
         if (step[0]) begin
           apb.transfer(1'b0, REG_ECC_INJECT_LO, '0, data, error, aborted);
           if (error || aborted) begin
             fail("first read after an APB reset failed");
           end else if (data == written) begin
             model.ecc_inject_lo = written;
+          end else if (completed) begin
+            fail($sformatf("ECC_INJECT_LO 0x%08h after a write completed at an APB reset, expected 0x%08h",
+                           data, written));
           end else if (data != model.ecc_inject_lo) begin
             fail($sformatf("ECC_INJECT_LO 0x%08h after a write cut by an APB reset, expected 0x%08h or 0x%08h",
                            data, model.ecc_inject_lo, written));
@@ -1060,6 +1084,92 @@ package tce_tb_tests_pkg;
       check_register(REG_GALLOP_RATIO);
       check_register(REG_WINDOW_BASE);
       check_counters();
+    endtask
+
+    // A read and a write set up at each of the first five pclk edges after presetn rises, while
+    // the core runs, against the wait states of the same access with no reset near. The slave
+    // leaves reset at the third edge and sees the acknowledge low two edges later, so each of
+    // these accesses completes as if it had been set up at the sixth edge.
+    task apb_access_after_reset();
+      logic [31:0] data;
+      logic [31:0] written;
+      bit          error;
+      bit          aborted;
+      bit          transfer_done;
+      int          setup_edge;
+      int          expected;
+      int          reference [2];
+      realtime     release_at;
+      realtime     released;
+      string       message;
+
+      for (int write = 0; write < 2; write++) begin
+        apb.transfer(write[0], REG_ECC_INJECT_LO, 32'h5EED_0000, data, error, aborted);
+        reference[write] = apb.wait_states;
+        if (write[0]) begin
+          void'(model.write_register(REG_ECC_INJECT_LO, 32'h5EED_0000));
+        end
+        $display("NOTE %s with no reset near: %0d wait states", access_name(write[0]), reference[write]);
+      end
+
+      for (int first = 5; first >= 1; first--) begin
+        for (int write = 0; write < 2; write++) begin
+          written = 32'h5EED_0000 + 32'(first * 2 + write);
+          drive_resets(vif.rst_n, 1'b0);
+          release_at    = $realtime + RESET_NS * 1ns;
+          transfer_done = 1'b0;
+
+          // A setup for the first edge is driven at the last edge of the reset
+          if (first == 1) begin
+            #(last_pclk_edge(release_at) - $realtime - 100ps);
+            fork
+              begin
+                apb.transfer(write[0], REG_ECC_INJECT_LO, written, data, error, aborted, 1'b1);
+                transfer_done = 1'b1;
+              end
+            join_none
+          end
+          #(release_at - $realtime);
+          drive_resets(vif.rst_n, 1'b1);
+          released = $realtime;
+          if (first > 1) begin
+            repeat (first - 2) @(posedge vif.pclk);
+            apb.transfer(write[0], REG_ECC_INJECT_LO, written, data, error, aborted);
+          end
+          while (first == 1 && !transfer_done) begin
+            @(posedge vif.pclk);
+          end
+
+          setup_edge = int'((apb.begin_time - last_pclk_edge(released)) / (PCLK_PS * 1ps));
+          if (setup_edge != first) begin
+            fail($sformatf("bench: setup phase sampled at pclk edge %0d after presetn rose, not %0d", setup_edge,
+                           first));
+          end
+          if (aborted || error) begin
+            fail($sformatf("%s set up at pclk edge %0d after presetn rose: aborted %0b PSLVERR %0b",
+                           access_name(write[0]), first, aborted, error));
+          end else if (write[0]) begin
+            void'(model.write_register(REG_ECC_INJECT_LO, written));
+          end else begin
+            message = model.check_read(REG_ECC_INJECT_LO, data);
+            if (message != "") begin
+              fail($sformatf("read set up at pclk edge %0d after presetn rose: %s", first, message));
+            end
+          end
+
+          // One added wait state for each edge by which the setup came before the sixth
+          expected = reference[write] + 6 - first;
+          if (apb.wait_states != expected) begin
+            fail($sformatf("%s set up at pclk edge %0d after presetn rose had %0d wait states, expected %0d",
+                           access_name(write[0]), first, apb.wait_states, expected));
+          end
+          $display("NOTE %s set up at pclk edge %0d after presetn rose: %0d wait states", access_name(write[0]),
+                   first, apb.wait_states);
+          if (write[0]) begin
+            check_register(REG_ECC_INJECT_LO);
+          end
+        end
+      end
     endtask
 
     // ----------------------------------------------------------
@@ -1172,6 +1282,21 @@ package tce_tb_tests_pkg;
         note($sformatf("core reset in fill region %0d done", region));
       end
 
+      // A drain cut by a core reset that falls in a count handshake cycle. No word follows
+      // the one taken at the first clk edge of the reset.
+      check_sweep();
+      reg_write(REG_CTRL, CTRL_DRAIN);
+      waited = 0;
+      while (drain_index < 300 && waited < 4000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (drain_index < 300) begin
+        fail($sformatf("drain sent %0d words in 4000 cycles", drain_index));
+      end
+      core_reset_pulse(1'b1, 400, 1'b1);
+      wait_clk(100);
+
       // Every region against its last contents; stale queued tasks would show in PERF_TASKS
       check_sweep();
       reg_write(REG_CTRL, CTRL_ENABLE);
@@ -1193,14 +1318,6 @@ package tce_tb_tests_pkg;
     // ----------------------------------------------------------
     // Run: reset_both
     // ----------------------------------------------------------
-
-    task both_resets_pulse();
-      task_driver.flush();
-      drive_resets(1'b0, 1'b0);
-      model.power_on();
-      #(RESET_NS * 1ns);
-      drive_resets(1'b1, 1'b1);
-    endtask
 
     // First access and task after both resets, then the sweep and the register reset values
     task after_both_resets();
@@ -1238,7 +1355,7 @@ package tce_tb_tests_pkg;
       apb.scramble();
       wait_clk($urandom_range(5, 60));
       #($urandom_range(0, 850) * 1ps);
-      both_resets_pulse();
+      power_on_reset();
       start_checks();
       after_both_resets();
       load_pool_lists(0);
@@ -1246,24 +1363,37 @@ package tce_tb_tests_pkg;
       wait_tasks_done();
       check_counters();
 
-      // Tasks and an APB access in flight with the AXI port idle
+      // Tasks, an APB access and a fill whose request is held at the AXI port, all in flight
       reg_write(REG_GALLOP_RATIO, 32'd2);
       reg_write(REG_WINDOW_BASE, 32'd1000);
+      axi.arready_percent = 0;
+      fill(0, 64, 16, image_address(0, 64, 2), 1'b0);
       task_driver.valid_percent = 100;
       next_vertex               = 1000;
       for (int number = 0; number < 120; number++) begin
         task_driver.push(list_task(number % 4, number % 16, (number + 7) % 16, take_vertex(), take_vertex()));
       end
       wait_sent(70);
+      if (!vif.axi_arvalid) begin
+        fail("axi_arvalid low while the fill request is held");
+      end
       fork
         apb.transfer(1'b0, REG_WINDOW_BASE, '0, data, error, aborted);
       join_none
       wait_pclk(2);
       #($urandom_range(0, 9999) * 1ps);
-      both_resets_pulse();
+      power_on_reset();
       while (apb.access_cycle != 0) begin
         @(posedge vif.pclk);
       end
+      axi.arready_percent = 100;
+
+      // An access that completed at the first pclk edge of the reset was taken before it
+      if (!aborted && (error || data != 32'd1000)) begin
+        fail($sformatf("read of WINDOW_BASE completed at the power-on with PSLVERR %0b and 0x%08h, expected 1000",
+                       error, data));
+      end
+      $display("NOTE read across the power-on: %s", outcome_name(!aborted));
       after_both_resets();
 
       // Lists are loaded again after a power-on
@@ -1287,21 +1417,29 @@ package tce_tb_tests_pkg;
     int short_lengths [2];
     int short_offsets [2];
 
-    // Both resets pulsed, then axi_rready checked after each clk edge that follows
-    task power_on_release(input bit test, input bit expected [6]);
+    // Both resets pulsed, then the AXI handshake outputs checked after each clk edge that follows.
+    // The channel's rready register is set at the edge after the power-on release and cleared at
+    // the edge after the core release. No fill runs, so axi_arvalid stays low.
+    task power_on_release(input bit test, input int power_on_edge, input int core_edge);
+      bit expected;
+
       task_driver.flush();
       vif.test_mode = test;
-      drive_resets(1'b0, 1'b0);
-      model.power_on();
+      power_on_assert();
       #(RESET_NS * 1ns);
       settle_clk();
       #(clk_period_ps / 2 * 1ps);
       drive_resets(1'b1, 1'b1);
-      for (int edge_index = 0; edge_index < 6; edge_index++) begin
+      for (int edge_number = 1; edge_number <= core_edge + 2; edge_number++) begin
         settle_clk();
-        if (vif.axi_rready != expected[edge_index]) begin
+        expected = edge_number > power_on_edge && edge_number <= core_edge;
+        if (vif.axi_rready != expected) begin
           fail($sformatf("axi_rready %0b after clk edge %0d of the power-on release with test_mode %0b, expected %0b",
-                         vif.axi_rready, edge_index + 1, test, expected[edge_index]));
+                         vif.axi_rready, edge_number, test, expected));
+        end
+        if (vif.axi_arvalid) begin
+          fail($sformatf("axi_arvalid 1 after clk edge %0d of the power-on release with test_mode %0b",
+                         edge_number, test));
         end
       end
     endtask
@@ -1378,7 +1516,6 @@ package tce_tb_tests_pkg;
     task test_lanes();
       logic [31:0] status;
       logic [31:0] descriptor;
-      bit          pattern [6];
       int          span;
       int          probes;
       int          steps;
@@ -1387,13 +1524,11 @@ package tce_tb_tests_pkg;
       longint      start_cycle;
       longint      elapsed;
 
-      // The AXI channel leaves reset with the power-on synchronizer, which passes the pins
-      // through in test mode, and holds axi_rready at 1 until the top's three reset
-      // registers release the core.
-      pattern = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
-      power_on_release(1'b1, pattern);
-      pattern = '{1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
-      power_on_release(1'b0, pattern);
+      // The register behind the power-on synchronizer is released at the first edge in
+      // test mode, where the synchronizers pass the pins through, and at the third edge
+      // otherwise. The core leaves reset at the fifth and at the seventh edge.
+      power_on_release(1'b1, 1, 5);
+      power_on_release(1'b0, 3, 7);
       start_checks();
       start_engine();
       wait_init();

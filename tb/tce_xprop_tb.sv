@@ -15,16 +15,17 @@ module tce_xprop_tb;
   localparam int QUEUED      = 7;
   localparam int ERROR_LIMIT = 20;
 
-  // The core leaves reset 5 clk edges after rst_n rises: 2 in the
-  // synchronizer and 3 in the reset pipeline.
-  localparam int RELEASE_EDGES = 5;
+  // The core leaves reset 7 clk edges after rst_n rises: 2 in the
+  // synchronizer, 1 in the register behind it and 4 in the reset pipeline.
+  localparam int RELEASE_EDGES = 7;
   localparam int READY_FIRST   = RELEASE_EDGES + SWEEP_ROWS;
   localparam int READY_LAST    = READY_FIRST + 64;
 
-  // A clk register with a reset has been reset 4 clk edges after rst_n
-  // falls (3 pipeline registers, then its own edge, with every clock gate
-  // open), and a pclk register at the first pclk edge. Checking therefore
-  // starts one pclk period after both resets are asserted.
+  // A clk register with a reset has been reset 6 clk edges after rst_n
+  // falls (5 reset registers, then its own edge, with every clock gate
+  // open). The handshake outputs are gated by the registers behind the
+  // synchronizers, which are low from the first edge of their clock.
+  // Checking therefore starts one pclk period after both resets are asserted.
   localparam int CHECK_FROM_PS = PCLK_PS;
 
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -144,6 +145,8 @@ module tce_xprop_tb;
 
   int      pclk_offset_ps;
   realtime clk_rise_time;
+  realtime pclk_rise_time;
+  realtime core_reset_time;
 
   // The rise time is set ahead of the edge for the clock gate checks
   initial begin
@@ -163,6 +166,7 @@ module tce_xprop_tb;
     pclk_offset_ps = $urandom_range(100, PCLK_PS - 100);
     #(pclk_offset_ps);
     forever begin
+      pclk_rise_time = $realtime;
       pclk = 1'b1;
       #(PCLK_PS / 2);
       pclk = 1'b0;
@@ -227,12 +231,12 @@ module tce_xprop_tb;
         fail("count_valid asserted without a drain");
       end
 
-      // No port accepts a transfer once its reset is asserted
-      if (!rst_n && task_ready === 1'b1) begin
-        fail("task_ready asserted during the core reset");
+      // No port accepts a transfer after the first edge of its reset
+      if (!rst_n && clk_rise_time > core_reset_time && task_ready === 1'b1) begin
+        fail("task_ready asserted after the first clk edge of the core reset");
       end
-      if (!presetn && apb_pready === 1'b1) begin
-        fail("apb_pready asserted during the APB reset");
+      if (!presetn && pclk_rise_time > 0 && apb_pready === 1'b1) begin
+        fail("apb_pready asserted after the first pclk edge of the APB reset");
       end
     end
   end
@@ -307,11 +311,12 @@ module tce_xprop_tb;
   int release_cycle;
 
   initial begin
-    errors     = 0;
-    cycle      = 0;
-    checking   = 1'b0;
-    gate_check = 0;
-    gates_open = '{default: 0};
+    errors          = 0;
+    cycle           = 0;
+    checking        = 1'b0;
+    gate_check      = 0;
+    gates_open      = '{default: 0};
+    core_reset_time = 0;
     $display("xprop: pclk offset %0d ps", pclk_offset_ps);
 
     // Power-on from X
@@ -334,7 +339,8 @@ module tce_xprop_tb;
     check_status(4'b0000);
     repeat (20) @(posedge clk);
     #($urandom_range(1, CLK_PS - 1));
-    rst_n = 1'b0;
+    rst_n           = 1'b0;
+    core_reset_time = $realtime;
     #(CHECK_FROM_PS);
     gate_check = 2;
     #(RESET_PS - CHECK_FROM_PS);
