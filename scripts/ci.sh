@@ -47,6 +47,8 @@ fault_step() { run_step fail "$@"; }
 step bench_slice        signoff run signoff/tce_slice.toml -j 8 --only lock,design,bench --out build/signoff/tce_slice.bench
 step bench_top          signoff run signoff/tce_top.toml -j 8 --only lock,design,bench --out build/signoff/tce_top.bench
 step mutants_top        signoff run signoff/tce_top.toml -j 12 --only mutants --out build/signoff/tce_top.mutants
+step coverage_slice     signoff run signoff/tce_slice.toml -j 8 --only coverage --out build/signoff/tce_slice.coverage
+step coverage_top       signoff run signoff/tce_top.toml -j 8 --only coverage --out build/signoff/tce_top.coverage
 step lane_bench         bash scripts/run_lane_bench.sh
 step cycle_model        make cycle-model
 step xprop              bash scripts/check_xprop.sh
