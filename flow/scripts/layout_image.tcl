@@ -12,10 +12,21 @@ foreach flavour {L R SL} {
 foreach macro $::env(LAYOUT_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
+# Hardened blocks, such as the slice at the top
+if {[info exists ::env(LAYOUT_LEFS)]} {
+  foreach lef $::env(LAYOUT_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(LAYOUT_DEF)
 
+set width 1200
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+
 # The supply straps and rails would hide the cells.
-save_image -width 1200 \
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(LAYOUT_IMAGE)
