@@ -36,7 +36,14 @@ Count store                             8,192 vertices of 32 bits plus SEC-DED
 Task queue                              256 tasks of 128 bits
 Merge rate                              4 IDs per lane per cycle at peak
 Memories                                38 macros (32 + 4 + 2)
+Slice outline                           266.382 x 169.560 um, core 262.062 x
+                                        165.240 um (62% at the floorplan)
+Die                                     661.770 x 413.640 um (1.600:1)
 ======================================  =====================================
+
+The RTL is frozen, and the slice and die outlines above are fixed with it.
+A change to the RTL after the freeze needs a reason from a report, a review
+or a failing test, which its commit and run record give.
 
 2 Data formats
 ==============
