@@ -24,8 +24,31 @@ four lanes, retimed     slice   placement   -9.28    -24.42    --    --        -
 stand-in slices         top     placement   -90.8    -328      --    15        --     --          460c710
 four lanes              slice   final       +20.8    0         10.3  --        0      --          b5506ce
 slice views             top     final       +17.7    0         5.7   --        0      --          ed2d396
+fixed outline           slice   final       +18.6    0         9.6   --        0      --          503f1d8
+registered resets       top     final       +19.2    0         4.8   --        0      --          adaf585
 ======================  ======  ==========  =======  ========  ====  ========  =====  ==========  ========
 
 The records of these runs are in this folder, one file for each decision.
 ``layout.png`` is written by ``flow/scripts/layout_image.tcl`` from the
-routed top of commit ed2d396 and reduced in size for the README.
+routed top of commit 0e6e378, with the slice abstract read through
+``LAYOUT_LEFS``, and reduced to 640 pixels wide and 64 colours by ImageMagick's
+``convert``. ``signoff.csv`` is written by the sign-off command's
+``--record`` option from the runs of section 2 and is compared by its record
+check.
+
+2 Sign-off runs
+===============
+
+The whole sign-off runs and the runs of single checks that decided
+something are listed in the following table.
+
+======================  ======  ======================================  ========
+Run                     Level   Verdict                                 Commit
+======================  ======  ======================================  ========
+whole run               slice   FAIL: mutants 18 of 30, structure       1a0d811
+structure only          slice   PASS, 12 unread task bits listed        29dccf3
+crossings, structure    top     FAIL: reset fan-out, unlisted schemes   503f1d8
+whole run               top     FAIL: bench did not build, levels       0e6e378
+function checks         slice   FAIL: mutants 20 of 30                  2feec0d
+function checks         top     see ``2026-12-23-signoff.rst``          2feec0d
+======================  ======  ======================================  ========

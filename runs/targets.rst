@@ -4,27 +4,32 @@
    Targets against measured results
    ============================================================
 
-=====================================  ==================  ========================================  ==========
-Target                                 Limit               Measured                                  Commit
-=====================================  ==================  ========================================  ==========
-Merge throughput, cycle model          at least 3.6        3.82 IDs per lane-cycle, 4 lanes          1b0d37b
-Merge throughput, bench                at least 3.6        3.965 (``test=workload``)                 fc35f0c
-Core clock setup, slice routed (SS)    WNS 0 (851 ps)      +20.8 ps in the flow's final report       b5506ce
-Core clock hold, slice routed (FF)     0                   +10.3 ps in the flow's final report       b5506ce
-Core clock setup, top routed (SS)      WNS 0 (851 ps)      +15.1 ps, sign-off slack check            ed2d396
-Core clock hold, top routed (FF)       0                   +6.3 ps, sign-off slack check             ed2d396
-Router DRC, both levels                0                   0 markers after detailed routing          ed2d396
-Slice utilization                      62% at floorplan    61.8%, slice 264.7 x 168.5 um             b5506ce
-Channels between slices                at most 12 um       11.964 um                                 ed2d396
-Outline                                1.6:1 landscape     658.3 x 411.5 um, 1.600:1                 ed2d396
-Static IR drop                         0.5% slice, 2.5%    not yet run in sign-off                   --
-                                       top
-SLVT share                             at most 28%         14.4% of cells after synthesis            c35d1f9
-Slice cells (synthesized)              148,000 ceiling     76,088                                    c634762
-Top cells of own logic (synthesized)   60,000 ceiling      18,956                                    1c7df1c
-Mutants, all modules                   26 of 30            23 of 30 in sign-off                      fc35f0c
-Mutants, control logic                 14 of 20            14 of 20 in sign-off                      fc35f0c
-Scan chains                            every chain shifts  8 slice and 36 top chains pass            cda0970
-Slice netlist against RTL              proved equal        equivalent (synthesized netlist)          b5506ce
-Sign-off                               SIGNOFF PASS        not run in full                           --
-=====================================  ==================  ========================================  ==========
+==================================  ====================  ========================================  ========
+Target                              Limit                 Measured                                  Commit
+==================================  ====================  ========================================  ========
+Merge throughput, cycle model       at least 3.6          3.82 IDs per lane-cycle, 4 lanes          1b0d37b
+Merge throughput, bench             at least 3.6          3.966 (``test=workload``)                 2feec0d
+Core clock setup, slice (SS)        WNS 0 (851 ps)        +22.0 ps, sign-off slack check            1a0d811
+Core clock hold, slice (FF)         0                     +8.7 ps, sign-off slack check             1a0d811
+Core clock setup, top (SS)          WNS 0 (851 ps)        +14.8 ps, sign-off slack check            0e6e378
+Core clock hold, top (FF)           0                     +4.3 ps, sign-off slack check             0e6e378
+Flat timing, top with slices        WNS 0                 +21.2 ps setup (SS), +4.2 ps hold (FF)    9c4b02e
+Router and deck DRC, both levels    0                     0 and 0                                   0e6e378
+Slice utilization                   62% at floorplan      62% at floorplan, 65.1% routed            1a0d811
+Slice outline                       fixed at the freeze   266.382 x 169.560 um                      4f1bab9
+Channels between slices             at most 12 um         11.970 um                                 0e6e378
+Outline                             1.6:1 landscape       661.770 x 413.640 um, 1.600:1             0e6e378
+Static IR drop, slice               0.5%                  0.396% VDD, 0.352% VSS                    1a0d811
+Static IR drop, top                 2.5%                  1.40% VDD, 1.99% VSS                      2feec0d
+Clock slew (TT)                     60 ps                 43.6 ps slice, 46.2 ps top                0e6e378
+SLVT share                          at most 28%           10.3% slice, 8.4% top (synthesis)         adaf585
+Slice cells (synthesized)           148,000 ceiling       76,088                                    adaf585
+Top cells of own logic              60,000 ceiling        18,335                                    adaf585
+Coverage, slice                     90% lines, branches   100%, 100%                                2feec0d
+Coverage, top                       90% lines, branches   100%, 99.75%                              2feec0d
+Mutants, slice (all, control)       85%, 70%              66.7% (20 of 30), 90% (18 of 20)          2feec0d
+Mutants, top (all, control)         85%, 70%              see ``2026-12-23-signoff.rst``            2feec0d
+Scan chains                         every chain shifts    8 slice and 36 top chains pass            503f1d8
+Slice netlists against RTL          proved equal          synthesized and laid-out netlists         934cf78
+Sign-off                            SIGNOFF PASS          FAIL: slice mutants, top levels           2feec0d
+==================================  ====================  ========================================  ========
