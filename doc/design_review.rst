@@ -87,9 +87,9 @@ that test exists and passes on the design at the commit of this table.
      - Handshake outputs are ANDed with the register behind their reset
        synchronizer, so they fall at a clock edge and a transfer taken at that
        edge is taken on both sides.
-     - bench ``test=reset_both``, ``test=reset_core``, ``test=apb``; a task
-       taken in the cycle that ``rst_n`` falls is not yet tested
-     - partly covered
+     - bench ``test=reset_both``, ``test=reset_core`` and ``test=apb``, with
+       a task and a count taken at the first edge after ``rst_n`` falls
+     - covered
    * - R8
      - Single-port queue macros move 0.5 tasks per cycle when written and
        read together, and the workload was undefined.
@@ -127,8 +127,8 @@ that test exists and passes on the design at the commit of this table.
      - medium
      - 0.5% for the slice fed where the top's M7 straps cross its pins, 2.5%
        for the top, bumps about 40 um apart per rail.
-     - sign-off ``ir`` at both levels
-     - open, not run
+     - sign-off ``ir`` at both levels: 0.40% in the slice, 1.99% at the top
+     - covered
    * - R13
      - Only M6 crosses the keep-out east to west, 625 tracks against about
        880 signals.
