@@ -35,12 +35,12 @@ Die                                266.382 x 169.560 um    661.770 x 413.640 um
 Utilization (sign-off count)       65.1%                   74.7%
 Router and deck DRC                0 and 0                 0 and 0
 LVS (metal traced to pins)         PASS                    PASS
-Static IR drop                     0.396% VDD, 0.352% VSS  see section 3
-Power on the workload (TT)         73.9 mW                 see section 3
+Static IR drop                     0.396% VDD, 0.352% VSS  1.40% VDD, 1.99% VSS
+Power on the workload (TT)         73.9 mW                 343.3 mW
 Lines and branches covered         100%, 100%              100%, 99.75%
-Mutants caught, all and control    20 of 30, 18 of 20      see section 3
-Checks failed                      mutants (structure      levels, and see
-                                   since listed)           section 3
+Mutants caught, all and control    20 of 30, 18 of 20      26 of 30, 19 of 20
+Checks failed                      mutants (structure      levels
+                                   since listed)
 =================================  ======================  ======================
 
 The flow's own final report read the slice at +18.6 ps setup and +9.6 ps
@@ -76,7 +76,10 @@ registers in the top is 63.6 ps at SS, of which 58.4 ps is the slice's own.
 3 Open
 ======
 
-The slice's mutant score (20 of 30, 66.7%) is under the bar of 85%. The
+Every other check passed at both levels. The drops add to at most 1.80% on
+VDD and 2.34% on VSS against the 3% per rail, and the memories' power is
+that of their stated figures, so power and drop are estimates. The slice's
+mutant score (20 of 30, 66.7%) is under the bar of 85%. The
 survivors lie in a lane buffer slot's clock gate (its clock inverted), in
 the reset terms of slot and pin clock gate enables, in the window's
 ``list_valid`` reset, in a stream offer's pick, in the galloping probe mask

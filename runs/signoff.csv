@@ -14,6 +14,9 @@ tce_slice,setup_slack_ns,0.021983
 tce_slice,synth_cells,76088
 tce_slice,timed_endpoints,114872
 tce_slice,wire_length_um,976011
+tce_top,bench_merge_ids_per_lane_cycle,3.966
+tce_top,bench_workload_start_ns,4276
+tce_top,bench_workload_stop_ns,7536
 tce_top,cell_area_um2,5018.36
 tce_top,core_area_um2,269107
 tce_top,die_area_um2,273735
@@ -22,6 +25,7 @@ tce_top,exceptions,10
 tce_top,hold_slack_ns,0.004267
 tce_top,max_delays_ns,10.851
 tce_top,period_ns,0.851
+tce_top,power_mw,343.252
 tce_top,setup_slack_ns,0.014807
 tce_top,synth_cells,18335
 tce_top,timed_endpoints,34825
