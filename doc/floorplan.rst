@@ -43,10 +43,9 @@ Die width                       659.610 + 2.160 = 661.770 um (1.600:1)
 ==============================  ==============================================
 
 Utilization is counted as sign-off counts it, cells, taps and macros over
-the core (266,280 um2). The slices and SRAMs take 193,344 um2, so the
-top's own cells weigh little. The scan netlist at the floorplan gives
-73.8%, the placed top 74.3% and the routed top 74.5%, of which 5,156 um2
-are cells and taps.
+the core (269,107 um2). The slices and SRAMs take 195,623 um2, so the top's
+own cells weigh little. The routed top of the sign-off run at commit
+0e6e378 is at 74.7%, of which 5,018 um2 are cells and taps.
 
 2 West column
 =============
@@ -225,22 +224,25 @@ and ``u_slice3`` crosses over it on M6.
 
 The port delays count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built, and timing is repaired
-on them. The clock arrivals of the routed top, with its extracted wires,
-are listed in the following table. The slice's own insertion delay is
-that of its timing views, 285 to 291 ps at SS and 177 to 192 ps at FF.
+on them. The clock arrivals of the routed top of commit 0e6e378, with the
+extraction of sign-off at each level, are listed in the following table
+(``make clock-report``, mean in brackets).
 
 ==============================  ======================  ======================
 Sinks                           SS (ps)                 FF (ps)
 ==============================  ======================  ======================
-Slice clock pins                357 to 367              213 to 227
-Slice registers, by the view    642 to 658              390 to 419
-Top registers                   643 to 700, mean 659    366 to 413, mean 384
-SRAM clock pins                 653 to 668              378 to 386
+Slice registers                 767 to 831 (790)        429 to 498 (458)
+Top registers                   802 to 848 (821)        440 to 475 (454)
+SRAM clock pins                 781 to 824 (800)        447 to 472 (458)
 ==============================  ======================  ======================
 
-The tree has 447 cells. Hold repair adds 1,228 buffers after the tree and
-1,121 after global routing. Of the registers that they end at, 796 take
-them on the scan input and 444 on the data input.
+The slice's own insertion delay is 285 to 344 ps at SS and 165 to 220 ps at
+FF, from the same report of the slice alone.
+
+At the top of commit ed2d396 the tree had 447 cells, and hold repair added
+1,228 buffers after the tree and 1,121 after global routing. Of the
+registers that they end at, 796 took them on the scan input and 444 on the
+data input.
 
 9 Power grid
 ============
@@ -285,7 +287,7 @@ M5 and M7 run north and south, and M1 to M4 are closed in the keep-out, so
 only M6 crosses it east to west. The strips beside it carry M2, M4 and M6.
 The fill bus, the task bus, the reset and the trunk's credits go east, and
 the merged result bus of ``u_slice1`` and ``u_slice3``, their credits and
-their status come west. Global routing of the top crosses 774 nets past the
+their status come west. Global routing of the top at commit ed2d396 crossed 774 nets past the
 keep-out, against the limit of about 850 at which the spine is made taller.
 The nets and tracks on each layer at the keep-out's centre line are listed
 in the following table.
@@ -298,7 +300,7 @@ Over the keep-out (40 um)     closed       closed       325 of 625
 Strip below (15.1 um)         182 of 387   151 of 314   100 of 236
 ============================  ===========  ===========  ===========
 
-Global routing leaves 57 gcell edges one track over capacity, at the edges
+That run left 57 gcell edges one track over capacity, at the edges
 of the entry and trunk regions where the stage registers crowd, and none
 at the keep-out. The densest gcell, at the west edge of the trunk region,
 is 104% full. Detailed routing leaves no violation, and
