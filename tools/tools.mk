@@ -200,6 +200,20 @@ eqcheck-slice-final:
 	  $(PROJECT)/tools/eqcheck_slice_final.yaml > $(SLICE_FINAL_PROOF)/job.yaml
 	cd $(SLICE_FINAL_PROOF) && $(EQCHECK) --config job.yaml
 
+# The proof must fail once on a netlist with one AND gate turned into an OR.
+.PHONY: eqcheck-slice-final-fault
+eqcheck-slice-final-fault:
+	test -f $(SLICE_FINAL_PROOF)/job.yaml || { echo "eqcheck-slice-final-fault: run eqcheck-slice-final first"; exit 1; }
+	rm -rf $(SLICE_FINAL_PROOF)-fault && mkdir -p $(SLICE_FINAL_PROOF)-fault/in
+	cp $(SLICE_FINAL_PROOF)/job.yaml $(SLICE_FINAL_PROOF)-fault/
+	cp $(SLICE_FINAL_PROOF)/in/reference.v* $(SLICE_FINAL_PROOF)-fault/in/
+	sed -e '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(SLICE_FINAL_PROOF)/in/netlist.v \
+	  > $(SLICE_FINAL_PROOF)-fault/in/netlist.v
+	! cmp -s $(SLICE_FINAL_PROOF)/in/netlist.v $(SLICE_FINAL_PROOF)-fault/in/netlist.v
+	cd $(SLICE_FINAL_PROOF)-fault && $(EQCHECK) --config job.yaml; \
+	  status=$$?; test $$status -eq 1 || { echo "eqcheck-slice-final-fault: exit $$status, not 1"; exit 1; }
+	echo "eqcheck-slice-final-fault: the changed netlist was refused"
+
 # ------------------------------------------------------------
 # Flat timing and clock trees across the levels
 # ------------------------------------------------------------
