@@ -6,6 +6,10 @@
 include = "signoff/tce_slice.limits.toml"
 design  = "designs/tce_slice.json"
 
+# The constraint audit walks every port and register of 76,000 cells on one
+# thread, which takes longer than the default time-outs allow.
+patience = 8
+
 [files]
 synth = "build/tce_slice/synth/tce_slice.v"
 def   = "build/tce_slice/final/tce_slice.def"

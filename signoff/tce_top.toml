@@ -6,6 +6,10 @@
 include = ["signoff/tce_top.limits.toml", "signoff/tce_top_bumps.toml"]
 design  = "designs/tce_top.json"
 
+# The constraint audit and the deck run on one thread a mode or window, which
+# takes longer than the default time-outs allow at this size.
+patience = 8
+
 [files]
 synth = "build/tce_top/synth/tce_top.v"
 def   = "build/tce_top/final/tce_top.def"
