@@ -112,6 +112,59 @@ module tce_tb;
   );
 
   // ----------------------------------------------------------
+  // Reference lanes of one slice
+  // ----------------------------------------------------------
+
+  tce_tb_lane_bus lane_bus [4] ();
+
+  // Lane clock of 2 ps, which runs only while the bench asks for it
+  logic lane_clk = 1'b0;
+
+  always begin
+    wait (lane_bus[0].running === 1'b1);
+    #1ps;
+    lane_clk = ~lane_clk;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_model_lane
+    logic [3:0] consumed;
+    logic [3:0] consumed_seen;
+
+    assign lane_bus[lane].clk = lane_clk;
+
+    tce_lane_model u_lane (
+      .clk          (lane_clk),
+      .rst_n        (lane_bus[lane].rst_n),
+      .scan_en      (1'b0),
+      .gallop_ratio (lane_bus[lane].gallop_ratio),
+      .task_valid   (lane_bus[lane].task_valid),
+      .task_ready   (lane_bus[lane].task_ready),
+      .task_data    (lane_bus[lane].task_data),
+      .offer_valid  (lane_bus[lane].offer_valid),
+      .offer_row    (lane_bus[lane].offer_row),
+      .probe_valid  (lane_bus[lane].probe_valid),
+      .probe_bank   (lane_bus[lane].probe_bank),
+      .probe_row    (lane_bus[lane].probe_row),
+      .grant        (lane_bus[lane].grant),
+      .ret_data     (lane_bus[lane].ret_data),
+      .result_valid (lane_bus[lane].result_valid),
+      .result_data  (lane_bus[lane].result_data),
+      .result_ready (lane_bus[lane].result_ready),
+      .busy         (lane_bus[lane].busy),
+      .consumed     (consumed)
+    );
+
+    // The bench reads consumed a cycle late, from a register, because a
+    // combinational output read through the interface does not settle in
+    // the simulator
+    always @(posedge lane_clk) begin
+      consumed_seen <= consumed;
+    end
+
+    assign lane_bus[lane].consumed = consumed_seen;
+  end
+
+  // ----------------------------------------------------------
   // Run
   // ----------------------------------------------------------
 
@@ -173,6 +226,7 @@ module tce_tb;
              PCLK_PS, pclk_offset_ps);
 
     bench = new(bus, test_name, seed, clk_period_ps, pclk_offset_ps);
+    bench.slice_model = new(lane_bus[0], lane_bus[1], lane_bus[2], lane_bus[3]);
     bench.run_test();
   end
 

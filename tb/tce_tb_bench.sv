@@ -11,6 +11,7 @@ package tce_tb_bench_pkg;
   import tce_tb_apb_master_pkg::*;
   import tce_tb_task_driver_pkg::*;
   import tce_tb_count_sink_pkg::*;
+  import tce_tb_slice_model_pkg::*;
 
   class tce_tb_bench;
 
@@ -28,6 +29,7 @@ package tce_tb_bench_pkg;
     tce_tb_apb_master  apb;
     tce_tb_task_driver task_driver;
     tce_tb_count_sink  count_sink;
+    tce_tb_slice_model slice_model;
 
     string       test_name;
     int          seed;

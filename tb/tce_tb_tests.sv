@@ -1411,7 +1411,7 @@ package tce_tb_tests_pkg;
     endtask
 
     // ----------------------------------------------------------
-    // Run: lanes (reset release, queue rates, galloping in every lane)
+    // Run: lanes (reset release, queue rates, lane timing, galloping in every lane)
     // ----------------------------------------------------------
 
     int short_lengths [2];
@@ -1549,6 +1549,8 @@ package tce_tb_tests_pkg;
       wait_tasks_done();
       check_counters();
 
+      lane_timing_checks();
+
       // Galloping lists in every slice, and in slice 1 a region to copy under probes
       short_lengths  = '{32, 16};
       short_offsets = '{1025, 1060};
@@ -1625,6 +1627,281 @@ package tce_tb_tests_pkg;
       wait_tasks_done();
       drain_check(100);
       check_counters();
+    endtask
+
+    // ----------------------------------------------------------
+    // Lanes against the reference lanes, and slot and probe corners
+    // ----------------------------------------------------------
+
+    localparam int SEARCH_BASE = 6144;
+    localparam int ZERO_BASE   = 7168;
+
+    // Offsets from the residue to the lane phase that all bursts so far agree with
+    bit phase_offsets [8];
+
+    // Three-word long list q, whose middle word lies in bank 1 for q below 32 and in bank 0 above
+    function int search_word(input int q);
+      return 8 * (q + 3) - ((q < 32) ? 0 : 1);
+    endfunction
+
+    // Every slice holds one store: 3 + 5 k at offset k below 4,096, every second of those
+    // IDs from 4,096, short search lists from 6,144, and IDs from 0 in steps of 5 from 7,168.
+    function void stage_timing_store(input int slice);
+      logic [31:0] first;
+      int          index;
+
+      stage_filler(slice);
+      for (int offset = 0; offset < 4096; offset++) begin
+        stage[slice][offset] = 32'd3 + 32'(5 * offset);
+      end
+      for (int offset = 4096; offset < SEARCH_BASE; offset++) begin
+        stage[slice][offset] = 32'd3 + 32'(10 * (offset - 4096));
+      end
+
+      // Eleven of the sixteen IDs from the first ID of the middle word of search list q
+      for (int q = 0; q < 64; q++) begin
+        first = 32'd3 + 32'(20 * (search_word(q) + 1));
+        index = 0;
+        for (int step = 0; step < 16; step++) begin
+          if ((step * 7 + q) % 16 < 11) begin
+            stage[slice][SEARCH_BASE + 11 * q + index] = first + 32'(step);
+            index++;
+          end
+        end
+      end
+      for (int offset = ZERO_BASE; offset < SLICE_IDS; offset++) begin
+        stage[slice][offset] = 32'(5 * (offset - ZERO_BASE));
+      end
+    endfunction
+
+    function logic [127:0] search_task(input int slice, input int q);
+      return range_task(slice, SEARCH_BASE + 11 * q, 11, 4 * search_word(q), 12);
+    endfunction
+
+    // Task of a burst; every slice runs the same burst
+    function logic [127:0] burst_task(input int burst, input int slice, input int number);
+      case (burst)
+        // Searches whose probes all fall on bank 1, then on bank 0
+        0:       return search_task(slice, 8 * slice + number);
+        1:       return search_task(slice, 32 + 8 * slice + number);
+        // Lane 3 prefetches a task whose first words meet in bank 7 during a two-word task
+        default: begin
+          if (number == 6) begin
+            return range_task(slice, 64 * 40, 4, 64 * 45 + 4, 4);
+          end else if (number == 7) begin
+            return range_task(slice, 4 * (16 * 50 + 7), 4, 4 * (16 * 52 + 5), 12);
+          end
+          return range_task(slice, 256 * (number + 1) + 5 + slice, 256, 256 * (number + 1) + 130, 256);
+        end
+      endcase
+    endfunction
+
+    // The first task of a group is presented at the first clk edge after a cycle whose count
+    // since the core reset is the residue modulo 8. The lane phases then stand at the residue
+    // plus a fixed offset, so that groups can meet the lanes at each phase.
+    task align_cycle(input int residue);
+      do begin
+        settle_clk();
+      end while (cycles_since_release % 8 != residue);
+    endtask
+
+    // Eight tasks a slice, dealt in slice order one a cycle through the empty queue, so that
+    // each slice takes one every fourth cycle. PERF_CYCLES and PERF_IDS must equal the
+    // reference lanes' figures for one of the eight lane phases at the first task.
+    task timing_burst(input int burst, input int residue);
+      logic [127:0] words [SLICES][$];
+      int           arrival [SLICES][$];
+      bit           common [$];
+      int           slice_ids [SLICES][$];
+      logic [31:0]  ids;
+      logic [31:0]  cycles;
+      int           expected_cycles [8];
+      int           expected_ids [8];
+      bit           matched [8];
+      bit           agreed;
+      string        figures;
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int number = 0; number < 8; number++) begin
+          words[slice].push_back(burst_task(burst, slice, number));
+          arrival[slice].push_back(slice + 4 * number);
+        end
+      end
+
+      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_PERF_CLEAR);
+      align_cycle(residue);
+      for (int number = 0; number < 8; number++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          task_driver.push(words[slice][number]);
+        end
+      end
+      wait_tasks_done();
+      reg_peek(REG_PERF_IDS, ids);
+      reg_peek(REG_PERF_CYCLES, cycles);
+
+      // Reference figures at each lane phase that the earlier bursts leave open. A phase is
+      // dropped as soon as the slices run so far leave fewer common busy cycles than measured.
+      figures = "";
+      for (int phase = 0; phase < 8; phase++) begin
+        matched[phase] = 1'b0;
+        if (!phase_offsets[(phase + 8 - residue) % 8]) begin
+          continue;
+        end
+        common.delete();
+        expected_cycles[phase] = 0;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          slice_model.load(stage[slice]);
+          slice_model.run(words[slice], arrival[slice], phase, model.gallop_ratio);
+          slice_ids[slice] = slice_model.consumed;
+          if (slice == 0) begin
+            common = slice_model.all_busy;
+          end else begin
+            while (common.size() > slice_model.all_busy.size()) begin
+              void'(common.pop_back());
+            end
+            foreach (common[step]) begin
+              common[step] &= slice_model.all_busy[step];
+            end
+          end
+          expected_cycles[phase] = 0;
+          foreach (common[step]) begin
+            expected_cycles[phase] += int'(common[step]);
+          end
+          if (expected_cycles[phase] < int'(cycles)) begin
+            break;
+          end
+        end
+        if (expected_cycles[phase] != int'(cycles)) begin
+          figures = {figures, $sformatf(" %0d+ at %0d", expected_cycles[phase], phase)};
+          continue;
+        end
+        expected_ids[phase] = 0;
+        foreach (common[step]) begin
+          if (common[step]) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+              expected_ids[phase] += slice_ids[slice][step];
+            end
+          end
+        end
+        figures = {figures, $sformatf(" %0d/%0d at %0d", expected_cycles[phase], expected_ids[phase], phase)};
+        matched[phase] = expected_ids[phase] == int'(ids);
+      end
+      $display("NOTE burst %0d from residue %0d: PERF_CYCLES %0d PERF_IDS %0d, reference%s", burst, residue, cycles,
+               ids, figures);
+
+      // The phase offset from the residue is fixed by the design's pipeline, so every burst
+      // must match at the same offset
+      agreed = 1'b0;
+      for (int offset = 0; offset < 8; offset++) begin
+        phase_offsets[offset] &= matched[(residue + offset) % 8];
+        agreed |= phase_offsets[offset];
+      end
+      if (!agreed) begin
+        fail($sformatf("burst %0d from residue %0d: PERF_CYCLES %0d and PERF_IDS %0d match the reference lanes at no phase offset that the earlier bursts agree with",
+                       burst, residue, cycles, ids));
+      end
+    endtask
+
+    // A core reset while every lane of slice 0 merges the list from ID 0 with itself, then
+    // the same merges again. A window left valid by the reset would hold the zeros that the
+    // slots take during reset, and add their matches to the next merge of its lane. The
+    // other slices are filled during the clear sweep.
+    task reset_in_merges();
+      logic [31:0] descriptor;
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stage_timing_store(slice);
+      end
+      fill(0, 0, SLICE_BEATS, image_address(0, 0, 13));
+      for (int number = 0; number < 8; number++) begin
+        descriptor = make_descriptor(ZERO_BASE, 800, 0);
+        task_driver.push(make_task(take_vertex(), take_vertex(), descriptor, descriptor));
+      end
+      wait_sent(task_driver.sent + task_driver.queued());
+      wait_clk(60);
+      core_reset_pulse(1'b0);
+      wait_pclk(4);
+      check_init();
+      for (int slice = 1; slice < SLICES; slice++) begin
+        fill(slice, 0, SEARCH_BASE / BEAT_IDS + 64, image_address(slice, 0, 13));
+      end
+      wait_init();
+      reg_write(REG_CTRL, CTRL_ENABLE);
+
+      for (int number = 0; number < 8; number++) begin
+        descriptor = make_descriptor(ZERO_BASE, 40 + 8 * number, 0);
+        task_driver.push(make_task(take_vertex(), take_vertex(), descriptor, descriptor));
+      end
+      wait_tasks_done();
+    endtask
+
+    // Merges in slice 0 that end on word 12 of a 32-word list from slot 12, while words 16
+    // to 18 are still on their way. The next task of the lane finds those slots stale, and
+    // reads its first words from them.
+    task stale_slots();
+      int start;
+      for (int group = 0; group < 2; group++) begin
+        align_cycle(4 * group);
+        for (int number = 16 * group; number < 16 * group + 16; number++) begin
+          start = 64 * ((number * 7) % 60) + 48;
+          task_driver.push(range_task(0, start, 128, start + 48, 4));
+        end
+        wait_tasks_done();
+      end
+    endtask
+
+    // Searches in slice 0 whose long list A begins at position 1 to 3 of word 4 q + 2, and
+    // whose short list B is that whole word, so that its first IDs are masked in A
+    task masked_first_word();
+      int start;
+      reg_write(REG_GALLOP_RATIO, 32'd4);
+      for (int number = 0; number < 8; number++) begin
+        start = 4 * (4 * ((number * 13) % 200) + 2) + 1 + number % 3;
+        task_driver.push(range_task(0, start, 400, start - 1 - number % 3, 4));
+      end
+      wait_tasks_done();
+      reg_write(REG_GALLOP_RATIO, 32'd0);
+    endtask
+
+    // Groups of 16 tasks into slice 0, one a cycle. Lanes 0 to 2 merge lists of banks 0 to 6
+    // only, while lane 3 takes the sixth task, a list of the lower half of the store against
+    // one of the upper half, so that bank 7 serves lane 3 in consecutive cycles.
+    task rows_across_halves();
+      int group;
+      for (int residue = 2; residue < 8; residue += 4) begin
+        align_cycle(residue);
+        for (int number = 1; number <= 16; number++) begin
+          group = (number * 7 + residue * 13) % 100;
+          if (number == 6) begin
+            task_driver.push(range_task(0, 64 * (residue + 1) + 1024, 256, 4096 + 32 * (residue + 1) + 512 + 8 * (residue % 4),
+                                        128));
+          end else begin
+            task_driver.push(range_task(0, 32 * group, 28, 32 * group, 28));
+          end
+        end
+        wait_tasks_done();
+      end
+    endtask
+
+    // Part of the lanes run, once the engine runs
+    task lane_timing_checks();
+      next_vertex = 0;
+      reset_in_merges();
+
+      // Bursts against the reference lanes: probes on bank 1 and on bank 0, then lane 3
+      foreach (phase_offsets[offset]) begin
+        phase_offsets[offset] = 1'b1;
+      end
+      reg_write(REG_GALLOP_RATIO, 32'd1);
+      timing_burst(0, 0);
+      timing_burst(1, 2);
+      reg_write(REG_GALLOP_RATIO, 32'd0);
+      timing_burst(2, 0);
+
+      stale_slots();
+      masked_first_word();
+      rows_across_halves();
+      note("lane timing and slot checks done");
     endtask
 
     // ----------------------------------------------------------
