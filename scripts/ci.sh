@@ -46,6 +46,7 @@ fault_step() { run_step fail "$@"; }
 
 step bench_slice        signoff run signoff/tce_slice.toml -j 8 --only lock,design,bench --out build/signoff/tce_slice.bench
 step bench_top          signoff run signoff/tce_top.toml -j 8 --only lock,design,bench --out build/signoff/tce_top.bench
+step mutants_slice      signoff run signoff/tce_slice.toml -j 12 --only mutants --out build/signoff/tce_slice.mutants
 step mutants_top        signoff run signoff/tce_top.toml -j 12 --only mutants --out build/signoff/tce_top.mutants
 step coverage_slice     signoff run signoff/tce_slice.toml -j 8 --only coverage --out build/signoff/tce_slice.coverage
 step coverage_top       signoff run signoff/tce_top.toml -j 8 --only coverage --out build/signoff/tce_top.coverage
