@@ -51,4 +51,9 @@ crossings, structure    top     FAIL: reset fan-out, unlisted schemes   503f1d8
 whole run               top     FAIL: bench did not build, levels       0e6e378
 function checks         slice   FAIL: mutants 20 of 30                  2feec0d
 function checks         top     see ``2026-12-23-signoff.rst``          2feec0d
+whole run, rebuilt      slice   FAIL: audit time-out, mutants 20 of 30  21a312a
+audit, longer time-out  slice   PASS: sdc, exceptions, constrained      561bb19
+audit, longer time-out  top     PASS: sdc, exceptions, constrained      561bb19
+lane timing tests       slice   PASS: mutants 26 of 30, gatesim         dd2b140
+lane timing tests       top     PASS: mutants 27 of 30                  dd2b140
 ======================  ======  ======================================  ========

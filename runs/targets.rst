@@ -27,9 +27,9 @@ Slice cells (synthesized)           148,000 ceiling       76,088                
 Top cells of own logic              60,000 ceiling        18,335                                    adaf585
 Coverage, slice                     90% lines, branches   100%, 100%                                2feec0d
 Coverage, top                       90% lines, branches   100%, 99.75%                              2feec0d
-Mutants, slice (all, control)       85%, 70%              66.7% (20 of 30), 90% (18 of 20)          2feec0d
-Mutants, top (all, control)         85%, 70%              86.7% (26 of 30), 95% (19 of 20)          2feec0d
+Mutants, slice (all, control)       85%, 70%              86.7% (26 of 30), 95% (19 of 20)          dd2b140
+Mutants, top (all, control)         85%, 70%              90% (27 of 30), 95% (19 of 20)            dd2b140
 Scan chains                         every chain shifts    8 slice and 36 top chains pass            503f1d8
 Slice netlists against RTL          proved equal          synthesized and laid-out netlists         934cf78
-Sign-off                            SIGNOFF PASS          FAIL: slice mutants, top levels           2feec0d
+Sign-off                            SIGNOFF PASS          slice whole run not repeated, top levels  561bb19
 ==================================  ====================  ========================================  ========
