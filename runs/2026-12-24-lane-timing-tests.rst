@@ -77,19 +77,31 @@ Bench time, all runs            49.9 s                  64.6 s
 Four slice mutants survive, and they are listed as weaknesses of the bench.
 The reasons given were found by reasoning on the RTL and were not proved.
 
-- A buffer slot's clock gate with its clock inverted. The slot would then
-  load half a cycle later from a write word that is likely held through the
-  cycle.
+- A buffer slot's clock gate with its clock inverted. The slot then loads at
+  the falling edge of its own write cycle with the same return word, and a
+  slot being written is pending, so nothing reads it in that half cycle.
 - The reset term of a slot's clock gate enable stuck at 0, in the all draw
-  and the control draw. The term only loads the slots during reset, and a
-  slot is written before it is read.
-- The reset term of the task word's clock gate enable inverted. The word
-  then loads in every cycle, which shows only if the task word changes while
-  no task is offered, and no run makes the top's dispatcher do so.
-- The first ID of list A inverted in an offer's pick of lane 1. No run
-  found yet shows it.
+  and the control draw. A slot is read only after a return word has made it
+  full, and the value kept through reset could show only through a window
+  left valid after reset.
+- The reset term of the task word's clock gate enable inverted. The word is
+  read only while its registered valid is set, and both enables load it then.
+- The first ID of list A inverted in an offer's pick of lane 1. It changes
+  which candidate is offered for one cycle after a bank 7 grant, and only a
+  second bank 7 grant to lane 1 in the next cycle would show it. No burst
+  that moves the counters was found.
 
-The bench now takes 64.6 s in all, over the 40 s that the bench is given,
-which makes the gate-level and mutant checks slower. The whole slice run has
-not been repeated with the new bench and the longer audit time-out, so the
-top's levels check stays open.
+The catches of three mutants depend on the exact order and cycle of the new
+steps after their core reset: with the bursts in another order, the stale
+slot mutant escaped. The reference slice takes two timings that the
+specification does not give: a waiting task goes to the lowest free lane in
+the cycle it arrives, and results are taken within a few cycles. Both held in
+every burst.
+
+The bench now takes 64.6 s in all as sign-off measures it with four runs
+side by side (49.9 s before), over the 40 s that the bench is given, which
+makes the gate-level and mutant checks slower. Run one at a time on a lightly
+loaded machine, the runs took about 49 s against 45.5 s before.
+
+The whole slice run has not been repeated with the new bench and the longer
+audit time-out, so the top's levels check stays open.
