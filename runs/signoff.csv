@@ -9,7 +9,7 @@ tce_slice,excepted_endpoints,0
 tce_slice,exceptions,2
 tce_slice,hold_slack_ns,0.008746
 tce_slice,period_ns,0.851
-tce_slice,power_mw,73.9338
+tce_slice,power_mw,74.0521
 tce_slice,setup_slack_ns,0.021983
 tce_slice,synth_cells,76088
 tce_slice,timed_endpoints,114872
