@@ -144,8 +144,8 @@ Case                                        Outcome
 ==========================================  ====================================
 probe, refill and stream on one bank        one grant per cycle: probe, then
                                             refill, then stream; in stepping B
-                                            a refill that waits wins over a
-                                            probe right after a probe grant
+                                            a refill that waited through a
+                                            probe grant wins the next cycle
 two lanes on one bank, same class           round robin from the lane after the
                                             last winner of that class
 two updates of one vertex in flight         both are applied; the later reads

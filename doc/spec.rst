@@ -340,9 +340,11 @@ never refused for another bank, and a probe always beats a refill in the base
 design.
 
 In stepping B the arbiter keeps one flag per bank that records that the
-bank's last grant went to a probe. While the flag is set and a refill is
-waiting, the refill wins over a probe. The flag is cleared by any other grant
-and by reset.
+bank granted a probe in the previous cycle while a refill was waiting. While
+the flag is set, the bank grants no probe, and the refill, which waits until
+its own grant, wins. The flag is cleared in every other cycle and by reset.
+A probe therefore never wins twice in a row on a bank while a refill is
+waiting.
 
 4.6 Lane
 --------

@@ -71,7 +71,7 @@ module tce_bank_arb_b_tb #(
   int errors;
   int probe_pointer;
   int stream_pointer;
-  bit probe_last;
+  bit refill_turn;
 
   task automatic fail(input string message);
     errors++;
@@ -91,9 +91,9 @@ module tce_bank_arb_b_tb #(
 
   // Expected class: 0 none, 1 probe, 2 refill, 3 stream
   function automatic int expected_class();
-    if (|probe_request && !(STEPPING_B && probe_last && refill_valid)) begin
+    if (|probe_request && !(STEPPING_B && refill_turn)) begin
       return 1;
-    end else if (refill_valid) begin
+    end else if (refill_valid || (STEPPING_B && refill_turn)) begin
       return 2;
     end else if (|stream_request) begin
       return 3;
@@ -169,9 +169,8 @@ module tce_bank_arb_b_tb #(
       memory[refill_row]  = refill_data;
       written[refill_row] = 1'b1;
     end
-    if (granted_class != 0) begin
-      probe_last = (granted_class == 1);
-    end
+    // Set by a probe grant while a refill waits, cleared in every other cycle
+    refill_turn = (granted_class == 1) && refill_valid;
   endtask
 
   // ----------------------------------------------------------
@@ -193,7 +192,7 @@ module tce_bank_arb_b_tb #(
     rst_n          = 1'b1;
     probe_pointer  = 0;
     stream_pointer = 0;
-    probe_last     = 1'b0;
+    refill_turn    = 1'b0;
     for (int stage = 0; stage < READ_LATENCY; stage++) begin
       read_lane_due[stage] = '0;
       read_known[stage]    = 1'b0;

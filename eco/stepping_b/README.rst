@@ -1,7 +1,7 @@
 ..
    ============================================================
    README.rst
-   Stepping B RTL change to the bank arbiter
+   Stepping B: the bank arbiter change and its ECO
    ============================================================
 
 ==========
@@ -13,15 +13,26 @@ Stepping B
 
 Each slice holds eight bank arbiters (``tce_bank_arb``). In the base design a
 probe read always beats a refill write on its bank. In stepping B each arbiter
-keeps one flag, ``probe_last``, which is set by a probe grant and cleared by a
-refill or stream grant and by reset. While the flag is set and a refill is
-waiting, the refill wins over the probe, so a probe never wins twice in a row
-on a bank while a refill waits (Bushbuck-TCE Triangle-Counting Engine, section
+keeps one flag, ``refill_turn``, which is set when the bank grants a probe
+while a refill is waiting, and cleared in every other cycle and by reset.
+While the flag is set the bank grants no probe, and the refill, which waits
+until its own grant, wins: the arbiter takes the flag itself as a refill
+request, so that no stream can take that cycle either. A probe therefore never wins twice in a row on a
+bank while a refill waits (Bushbuck-TCE Triangle-Counting Engine, section
 4.5). The ports, the round-robin order within each class and the bank access
 pipeline are unchanged.
 
 A probe that loses to a refill stays in the lane's request register and is
 granted in the next cycle, so a refill adds at most one cycle to a probe step.
+
+The flag is a register of the last cycle's probe grant and refill flag, so
+that the request path meets only a register output. A first form of the flag,
+set by a probe grant, held until another grant and read together with the
+refill flag, put the fill buffer's refill flag at the head of every request
+decode and the bank's whole grant logic ahead of the flag's own input. Its
+routed ECO missed setup by 104 ps at SS in sign-off's slack check (sign-off
+1.6d, on an uncommitted ECO database of that form), so the form was changed
+before any of it was committed.
 
 2 Files
 =======
@@ -32,7 +43,7 @@ are listed in the following table.
 =============  ==============================================================
 File           Content
 =============  ==============================================================
-rtl.patch      redefines ``probe_win`` and adds the ``probe_last`` register
+rtl.patch      redefines ``probe_win`` and adds the ``refill_turn`` register
                in ``rtl/tce_bank_arb.sv``, for ``patch -p1``
 apply.sh       copies ``rtl/`` to a build folder and applies the patch there
 =============  ==============================================================
