@@ -59,8 +59,13 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_po
 # Sources
 # ------------------------------------------------------------
 
-# The file list is the first "files" array of the design's JSON description.
-set handle [open designs/$design.json]
+# The file list is the first "files" array of the design's JSON description,
+# or of the one that SYNTH_DESIGN_FILE names (stepping B's patched copy).
+set description_file designs/$design.json
+if {[info exists ::env(SYNTH_DESIGN_FILE)] && $::env(SYNTH_DESIGN_FILE) ne ""} {
+  set description_file $::env(SYNTH_DESIGN_FILE)
+}
+set handle [open $description_file]
 set description [read $handle]
 close $handle
 regexp {"files":\s*\[([^\]]*)\]} $description -> file_list

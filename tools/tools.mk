@@ -258,3 +258,6 @@ flat-timing-fault:
 	  $(LAYPNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(BUILD)/flat/fault.log 2>&1; \
 	  status=$$?; grep "^flat_timing:" $(BUILD)/flat/fault.log; \
 	  test $$status -eq 1 || { echo "flat-timing-fault: exit $$status, not 1"; exit 1; }
+
+# Stepping B rules
+-include $(PROJECT)/tools/stepping_b.mk
