@@ -12,9 +12,10 @@ include $(PROJECT)/tools/tools.mk
 SIGNOFF := signoff run
 CHECK   := openroad -no_splash -exit
 
-.PHONY: help ci bench lane-bench cycle-model xprop mutants \
+.PHONY: help ci bench lane-bench cycle-model xprop mutants arb-bench arb-bench-fault signoff-b \
         early-slice early-top check-floorplan check-floorplan-faults scan scan-faults equivalence-slice \
-        equivalence-slice-final equivalence-slice-final-fault flat-timing flat-timing-fault clock-report signoff
+        equivalence-slice-final equivalence-slice-final-fault equivalence-slice-b-final \
+        equivalence-slice-b-final-fault flat-timing flat-timing-fault clock-report signoff
 
 help:
 	@echo "make ci               the checks that CI runs"
@@ -32,6 +33,8 @@ help:
 	@echo "make flat-timing-fault  the flat check on a cut clock period, which must fail"
 	@echo "make clock-report     clock insertion delay and skew of each level"
 	@echo "make signoff          every level to GDS, sign-off and the own checks"
+	@echo "make arb-bench        bank arbiter bench of the base and stepping B"
+	@echo "make signoff-b        stepping B: slice ECO, top GDS and sign-off of both"
 
 # ------------------------------------------------------------
 # Function
@@ -49,6 +52,13 @@ cycle-model:
 
 xprop:
 	bash scripts/check_xprop.sh
+
+arb-bench:
+	bash scripts/run_arb_bench.sh
+
+# The stepping B rules must fail on the base arbiter
+arb-bench-fault:
+	bash scripts/run_arb_bench.sh --fault
 
 mutants:
 	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS) --only mutants --out $(BUILD)/signoff/tce_top.mutants
@@ -100,6 +110,12 @@ equivalence-slice-final: eqcheck-slice-final
 # The proof must refuse a netlist with one gate changed
 equivalence-slice-final-fault: eqcheck-slice-final-fault
 
+# The patched slice against the stepping B RTL, and the base slice, which
+# that proof must refuse
+equivalence-slice-b-final: eqcheck-slice-b-final
+
+equivalence-slice-b-final-fault: eqcheck-slice-b-final-fault
+
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
@@ -119,3 +135,13 @@ signoff:
 	$(SIGNOFF) signoff/tce_slice.toml -j $(JOBS) --out $(BUILD)/signoff/tce_slice
 	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS) --out $(BUILD)/signoff/tce_top
 	$(MAKE) flat-timing flat-timing-fault clock-report scan check-floorplan
+
+# Stepping B starts from the routed base slice and the base top, which
+# 'make signoff' builds, and signs off the slice before the top.
+signoff-b:
+	$(MAKE) slice-b-final
+	$(MAKE) slice-b-views
+	$(MAKE) top-b-final
+	$(SIGNOFF) signoff/tce_slice_b.toml -j $(JOBS) --out $(BUILD)/signoff/tce_slice-b
+	$(SIGNOFF) signoff/tce_top_b.toml -j $(JOBS) --out $(BUILD)/signoff/tce_top-b
+	$(MAKE) equivalence-slice-b-final

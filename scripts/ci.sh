@@ -53,6 +53,8 @@ step coverage_top       signoff run signoff/tce_top.toml -j 8 --only coverage --
 step lane_bench         bash scripts/run_lane_bench.sh
 step cycle_model        make cycle-model
 step xprop              bash scripts/check_xprop.sh
+step arb_bench          make arb-bench
+step arb_bench_fault    make arb-bench-fault
 
 # ------------------------------------------------------------
 # Layout at full size
@@ -78,6 +80,13 @@ step scan_faults        make scan-faults
 step equivalence_slice  make equivalence-slice
 step equivalence_final  make equivalence-slice-final
 step equivalence_fault  make equivalence-slice-final-fault
+
+# ------------------------------------------------------------
+# Stepping B
+# ------------------------------------------------------------
+
+step slice_b_flow       make slice-b-final THREADS=8
+step slice_b_frozen     signoff run signoff/tce_slice_b.toml -j 8 --only frozen,equiv --out build/signoff/tce_slice-b.eco
 
 # ------------------------------------------------------------
 # Tally

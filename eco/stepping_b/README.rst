@@ -52,18 +52,19 @@ apply.sh       copies ``rtl/`` to a build folder and applies the patch there
 ``FOLDER/rtl`` (``build/stepping_b/rtl`` by default). It stops when the patch
 does not apply cleanly, and it never changes ``rtl/``.
 
-3 Results
-=========
+3 Bench
+=======
 
-The patched arbiter and slice pass a lint with all warnings enabled, and the
-patched copy of the RTL passes the four-state reset check
-(``scripts/check_xprop.sh --rtl FOLDER/rtl``). The bench
-``tb/tce_bank_arb_b_tb.sv`` runs with ``STEPPING_B`` at 0 on ``rtl/`` and at 1
-on the patched copy, at 6 and 8 lanes. It holds probes from two lanes on one
-bank in every cycle with a refill waiting, and then checks 4,000 cycles of
-random traffic, with declined stream proposals, against the arbitration rules
-and the returned words. The grants of the arbiter in the first 24 cycles of
-the probe burst are given in the following table.
+The patched arbiter passes the four-state reset check on the patched copy of
+the RTL (``scripts/check_xprop.sh --rtl FOLDER/rtl``, seeds 1 to 3, on
+6e19a1b). The bench ``tb/tce_bank_arb_b_tb.sv`` runs with ``STEPPING_B`` at 0
+on ``rtl/`` and at 1 on the patched copy, at 4, 6 and 8 lanes
+(``make arb-bench``). It holds probes from two lanes on one bank in every
+cycle with a refill waiting, and then checks 4,000 cycles of random traffic,
+with declined stream proposals, against the arbitration rules and the
+returned words. ``make arb-bench-fault`` runs the stepping B rules on the
+base arbiter, which must fail. The grants in the first 24 cycles of the probe
+burst at 8 lanes are given in the following table (6e19a1b).
 
 ===========  ==============================  ==============  =================
 Revision     Grants (P probe, R refill)      Refill grants   Longest probe run
@@ -72,17 +73,63 @@ base         ``PPPPPPPPPPPPPPPPPPPPPPPP``    0               24
 stepping B   ``PRPRPRPRPRPRPRPRPRPRPRPR``    12              1
 ===========  ==============================  ==============  =================
 
-A trial synthesis of ``tce_bank_arb`` alone at 851 ps, without port delays,
-gives the cell counts per arbiter in the following table. The difference
-includes the restructuring of the arbiter's own logic by synthesis, so the
-count of the routed ECO comes from its own run.
+4 ECO
+=====
 
-=====  =============  ===================  ================  ===============
-Lanes  Base cells     Stepping B cells     Added registers   Added per slice
-=====  =============  ===================  ================  ===============
-6      768            778                  1                 80 cells
-8      844            861                  1                 136 cells
-=====  =============  ===================  ================  ===============
+4.1 Flow
+--------
 
-Equivalence of the changed slice to this RTL and the sign-off of stepping B
-are run on the ECO database and are not covered here.
+The ECO runs as a script on the routed base slice (``5_2_route``) and writes
+the flow variant ``stepping_b`` beside the base, which it never changes:
+
+#. ``scripts/eco_stepping_b.py`` finds the patch points in the base's final
+   netlist, which has the routed database's names. Each bank's four probe
+   requests are found by their function, ``probe_valid & (probe_bank ==
+   bank)`` of each lane's probe register, evaluated over the 16 values of its
+   four flops; the bank's probe win is the net that is the OR of the four.
+   It fails unless each bank and lane has exactly one such decode gate.
+#. ``flow/scripts/eco_stepping_b.tcl`` locks every base cell, adds each
+   bank's ``refill_turn`` register (a scan flop on the clock leaf of the
+   nearest register to the bank's decode gates, placed into that register's
+   scan chain just ahead of it) and its next-state gates, widens each decode
+   gate by one input for the register's output, moves the arbiter's loads of
+   the refill flag to ``refill_valid | refill_turn``, legalises the new and
+   widened cells alone and routes the changed nets again.
+#. The flow's own filler, metal fill, final report and GDS stages finish the
+   variant, and the views are written as for the base.
+
+The patch on the netlist is exact: the decode nets also feed the lanes'
+``probe_here`` terms, whose uses all wait for a grant of that bank, and a
+bank whose turn is set grants the refill alone, so no lane sees a change.
+Sign-off's equivalence check compares the patched slice with the stepping B
+RTL's own synthesis register by register.
+
+4.2 Figures
+-----------
+
+The figures of the ECO on 6e19a1b (base layout from 21a312a) are given in the
+following table. Sign-off's figures come from ``signoff run
+signoff/tce_slice_b.toml --only frozen,equiv,slack`` (sign-off 1.6d).
+
+===================================  =========================================
+Figure                               Value
+===================================  =========================================
+Cells added                          37 (8 scan flops, 16 AND2, 8 NOR2, 5 INV)
+Cells widened in place               32 (AND3 to AND4, OR3 to OR4)
+Nets routed again                    119, router DRC 0
+Frozen: pins, pin order, outline,    PASS, with the 8 new flops as the clock
+clock tree                           tree's only new sinks
+Equivalence with the stepping B      PASS (6 of 6 items, scan_en held low)
+synthesis
+Setup slack, func, SS                +21.96 ps (base +21.98 ps)
+Hold slack                           +8.75 ps (base +8.75 ps)
+===================================  =========================================
+
+A first placement of this ECO drove the OR decode gates through one shared
+inverter beside each register, and missed setup by 34 ps at SS on the paths
+from bank 4's register to the far lane (same sign-off check, on an
+uncommitted database). The inverters now stand beside each OR decode gate,
+and the register is an SDFHx4 where it was an SDFHx2.
+
+The whole sign-off runs of the stepping B slice and top follow the base's
+and are recorded in runs/.
