@@ -63,11 +63,15 @@ slice-b-views:
 # ------------------------------------------------------------
 
 # As for the base: scan_en held low, the scan outputs left out on both sides.
+# On the ECO of f4bcb08 this direct proof ends with no answer (exit 2, no
+# relation between the registers found); the proof of the stepping B
+# synthesis below and sign-off's equivalence check of the patched slice
+# against that synthesis stand in for it.
 SB_SLICE_PROOF   = $(realpath $(BUILD))/stepping_b/tce_slice/proof-final
 SB_SLICE_SOURCES = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' \
                      < $(PROJECT)/designs/tce_slice_b.json)
 
-.PHONY: eqcheck-slice-b-final eqcheck-slice-b-final-fault
+.PHONY: eqcheck-slice-b-final
 eqcheck-slice-b-final:
 	test -f $(SB_SLICE_FINAL)/tce_slice.v || { echo "eqcheck-slice-b-final: no patched netlist, run slice-b-final"; exit 1; }
 	rm -rf $(SB_SLICE_PROOF) && mkdir -p $(SB_SLICE_PROOF)/in
@@ -79,18 +83,6 @@ eqcheck-slice-b-final:
 	sed -e "s|@LIBRARIES@|$(subst $() ,$(comma) ,$(foreach library,$(PROOF_LIBRARIES),'$(library)'))|" \
 	  $(PROJECT)/tools/eqcheck_slice_final.yaml > $(SB_SLICE_PROOF)/job.yaml
 	cd $(SB_SLICE_PROOF) && $(EQCHECK) --config job.yaml
-
-# The base slice must fail against the stepping B RTL: the proof sees the change.
-eqcheck-slice-b-final-fault:
-	test -f $(SB_SLICE_PROOF)/job.yaml || { echo "eqcheck-slice-b-final-fault: run eqcheck-slice-b-final first"; exit 1; }
-	rm -rf $(SB_SLICE_PROOF)-fault && mkdir -p $(SB_SLICE_PROOF)-fault/in
-	cp $(SB_SLICE_PROOF)/job.yaml $(SB_SLICE_PROOF)-fault/
-	cp $(SB_SLICE_PROOF)/in/reference.v* $(SB_SLICE_PROOF)-fault/in/
-	python3 $(PROJECT)/scripts/drop_output.py $(SLICE_FINAL_NETLIST) tce_slice scan_out \
-	  > $(SB_SLICE_PROOF)-fault/in/netlist.v
-	cd $(SB_SLICE_PROOF)-fault && $(EQCHECK) --config job.yaml; \
-	  status=$$?; test $$status -eq 1 || { echo "eqcheck-slice-b-final-fault: exit $$status, not 1"; exit 1; }
-	echo "eqcheck-slice-b-final-fault: the base slice was refused against the stepping B RTL"
 
 # ------------------------------------------------------------
 # Stepping B top
@@ -113,3 +105,33 @@ top-b-final:
 	  TOP_SLICE_GDS=$(SB_SLICE_FINAL)/tce_slice.gds do-gds
 	mkdir -p $(SB_TOP_FINAL)
 	cp $(SB_TOP_RESULTS)/6_final.gds $(SB_TOP_FINAL)/tce_top.gds
+
+# The stepping B synthesis against the stepping B RTL, with the synthesis
+# stages as hints, as for the base. Sign-off's equivalence check proves the
+# patched slice equal to this netlist register by register.
+SB_SYNTH_PROOF = $(realpath $(BUILD))/stepping_b/tce_slice/proof
+
+.PHONY: eqcheck-slice-b
+eqcheck-slice-b: $(SB_SLICE_SYNTH)
+	rm -rf $(SB_SYNTH_PROOF) && mkdir -p $(SB_SYNTH_PROOF)/in
+	cd $(PROJECT) && $(GATESYN) ref --top tce_slice \
+	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) \
+	  -o $(SB_SYNTH_PROOF)/in/reference.v $(SB_SLICE_SOURCES)
+	cp $(SB_SLICE_SYNTH) $(SB_SYNTH_PROOF)/in/netlist.v
+	cp -r $(dir $(SB_SLICE_SYNTH))stages $(SB_SYNTH_PROOF)/in/stages
+	sed -e "s|@LIBRARIES@|$(subst $() ,$(comma) ,$(foreach library,$(PROOF_LIBRARIES),'$(library)'))|" \
+	  $(PROJECT)/tools/eqcheck_slice.yaml > $(SB_SYNTH_PROOF)/job.yaml
+	cd $(SB_SYNTH_PROOF) && $(EQCHECK) --config job.yaml
+
+# The same proof must refuse the base synthesis against the stepping B RTL
+.PHONY: eqcheck-slice-b-fault
+eqcheck-slice-b-fault:
+	test -f $(SB_SYNTH_PROOF)/job.yaml || { echo "eqcheck-slice-b-fault: run eqcheck-slice-b first"; exit 1; }
+	rm -rf $(SB_SYNTH_PROOF)-fault && mkdir -p $(SB_SYNTH_PROOF)-fault/in
+	cp $(SB_SYNTH_PROOF)/job.yaml $(SB_SYNTH_PROOF)-fault/
+	cp $(SB_SYNTH_PROOF)/in/reference.v* $(SB_SYNTH_PROOF)-fault/in/
+	cp $(SLICE_SYNTH) $(SB_SYNTH_PROOF)-fault/in/netlist.v
+	cp -r $(dir $(SLICE_SYNTH))stages $(SB_SYNTH_PROOF)-fault/in/stages
+	cd $(SB_SYNTH_PROOF)-fault && $(EQCHECK) --config job.yaml; \
+	  status=$$?; test $$status -eq 1 || { echo "eqcheck-slice-b-fault: exit $$status, not 1"; exit 1; }
+	echo "eqcheck-slice-b-fault: the base synthesis was refused against the stepping B RTL"
