@@ -14,8 +14,8 @@ CHECK   := openroad -no_splash -exit
 
 .PHONY: help ci bench lane-bench cycle-model xprop mutants arb-bench arb-bench-fault signoff-b \
         early-slice early-top check-floorplan check-floorplan-faults scan scan-faults equivalence-slice \
-        equivalence-slice-final equivalence-slice-final-fault equivalence-slice-b-final \
-        equivalence-slice-b-final-fault flat-timing flat-timing-fault clock-report signoff
+        equivalence-slice-final equivalence-slice-final-fault equivalence-slice-b \
+        equivalence-slice-b-fault equivalence-slice-b-final flat-timing flat-timing-fault clock-report signoff
 
 help:
 	@echo "make ci               the checks that CI runs"
@@ -110,11 +110,16 @@ equivalence-slice-final: eqcheck-slice-final
 # The proof must refuse a netlist with one gate changed
 equivalence-slice-final-fault: eqcheck-slice-final-fault
 
-# The patched slice against the stepping B RTL, and the base slice, which
-# that proof must refuse
-equivalence-slice-b-final: eqcheck-slice-b-final
+# The stepping B synthesis against the stepping B RTL, and the base
+# synthesis, which that proof must refuse. Sign-off's equivalence check
+# proves the patched slice equal to the stepping B synthesis.
+equivalence-slice-b: eqcheck-slice-b
 
-equivalence-slice-b-final-fault: eqcheck-slice-b-final-fault
+equivalence-slice-b-fault: eqcheck-slice-b-fault
+
+# The patched slice against the stepping B RTL directly, which ends with no
+# answer (a listed miss, see eco/stepping_b/README.rst)
+equivalence-slice-b-final: eqcheck-slice-b-final
 
 # ------------------------------------------------------------
 # Continuous integration
@@ -144,4 +149,4 @@ signoff-b:
 	$(MAKE) top-b-final
 	$(SIGNOFF) signoff/tce_slice_b.toml -j $(JOBS) --out $(BUILD)/signoff/tce_slice-b
 	$(SIGNOFF) signoff/tce_top_b.toml -j $(JOBS) --out $(BUILD)/signoff/tce_top-b
-	$(MAKE) equivalence-slice-b-final
+	$(MAKE) equivalence-slice-b equivalence-slice-b-fault

@@ -85,6 +85,8 @@ step equivalence_fault  make equivalence-slice-final-fault
 # Stepping B
 # ------------------------------------------------------------
 
+step equivalence_b      make equivalence-slice-b
+step equivalence_b_fault make equivalence-slice-b-fault
 step slice_b_flow       make slice-b-final THREADS=8
 step slice_b_frozen     signoff run signoff/tce_slice_b.toml -j 8 --only frozen,equiv --out build/signoff/tce_slice-b.eco
 

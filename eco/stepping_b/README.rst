@@ -102,7 +102,14 @@ The patch on the netlist is exact: the decode nets also feed the lanes'
 ``probe_here`` terms, whose uses all wait for a grant of that bank, and a
 bank whose turn is set grants the refill alone, so no lane sees a change.
 Sign-off's equivalence check compares the patched slice with the stepping B
-RTL's own synthesis register by register.
+RTL's own synthesis register by register, and ``make equivalence-slice-b``
+proves that synthesis equal to the stepping B RTL, with the synthesis stages
+as hints; ``make equivalence-slice-b-fault`` must see that proof refuse the
+base synthesis. The direct proof of the patched slice against the stepping B
+RTL (``make equivalence-slice-b-final``, as the base's final proof) ends with
+no answer: exit 2, "no relation between the registers was found", after
+about 1,100 s, on the ECO of f4bcb08 and on a copy with its new nets renamed.
+It stays in as a listed miss; the two proofs above stand in for it.
 
 4.2 Figures
 -----------
@@ -121,6 +128,8 @@ Frozen: pins, pin order, outline,    PASS, with the 8 new flops as the clock
 clock tree                           tree's only new sinks
 Equivalence with the stepping B      PASS (6 of 6 items, scan_en held low)
 synthesis
+Stepping B synthesis against its     EQUIVALENT (own proof, on f4bcb08)
+RTL
 Setup slack, func, SS                +21.96 ps (base +21.98 ps)
 Hold slack                           +8.75 ps (base +8.75 ps)
 ===================================  =========================================
