@@ -26,6 +26,7 @@ four lanes              slice   final       +20.8    0         10.3  --        0
 slice views             top     final       +17.7    0         5.7   --        0      --          ed2d396
 fixed outline           slice   final       +18.6    0         9.6   --        0      --          503f1d8
 registered resets       top     final       +19.2    0         4.8   --        0      --          adaf585
+stepping B ECO          slice   final       +21.96   0         8.7   --        0      45,168      f4bcb08
 ======================  ======  ==========  =======  ========  ====  ========  =====  ==========  ========
 
 The records of these runs are in this folder, one file for each decision.
@@ -56,4 +57,7 @@ audit, longer time-out  slice   PASS: sdc, exceptions, constrained      561bb19
 audit, longer time-out  top     PASS: sdc, exceptions, constrained      561bb19
 lane timing tests       slice   PASS: mutants 26 of 30, gatesim         dd2b140
 lane timing tests       top     PASS: mutants 27 of 30                  dd2b140
+whole run               slice   SIGNOFF PASS, 28 checks                 8d9d5ee
+whole run               top     SIGNOFF PASS, 29 checks, levels passed  807cb1d
+whole run, stepping B   slice   SIGNOFF PASS, 29 checks, frozen passed  f4bcb08
 ======================  ======  ======================================  ========

@@ -14,6 +14,22 @@ tce_slice,setup_slack_ns,0.021983
 tce_slice,synth_cells,76088
 tce_slice,timed_endpoints,114872
 tce_slice,wire_length_um,976011
+tce_slice-b,bench_merge_ids_per_lane_cycle,3.966
+tce_slice-b,bench_workload_start_ns,4276
+tce_slice-b,bench_workload_stop_ns,7536
+tce_slice-b,cell_area_um2,16805.6
+tce_slice-b,core_area_um2,43303.1
+tce_slice-b,die_area_um2,45167.7
+tce_slice-b,eco_instances,89
+tce_slice-b,excepted_endpoints,0
+tce_slice-b,exceptions,2
+tce_slice-b,hold_slack_ns,0.008746
+tce_slice-b,period_ns,0.851
+tce_slice-b,power_mw,74.0736
+tce_slice-b,setup_slack_ns,0.021964
+tce_slice-b,synth_cells,76834
+tce_slice-b,timed_endpoints,114904
+tce_slice-b,wire_length_um,977025
 tce_top,bench_merge_ids_per_lane_cycle,3.966
 tce_top,bench_workload_start_ns,4276
 tce_top,bench_workload_stop_ns,7536
@@ -25,7 +41,7 @@ tce_top,exceptions,10
 tce_top,hold_slack_ns,0.004267
 tce_top,max_delays_ns,10.851
 tce_top,period_ns,0.851
-tce_top,power_mw,343.252
+tce_top,power_mw,343.725
 tce_top,setup_slack_ns,0.014807
 tce_top,synth_cells,18335
 tce_top,timed_endpoints,34825

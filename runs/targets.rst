@@ -25,11 +25,15 @@ Clock slew (TT)                     60 ps                 43.6 ps slice, 46.2 ps
 SLVT share                          at most 28%           10.3% slice, 8.4% top (synthesis)         adaf585
 Slice cells (synthesized)           148,000 ceiling       76,088                                    adaf585
 Top cells of own logic              60,000 ceiling        18,335                                    adaf585
-Coverage, slice                     90% lines, branches   100%, 100%                                2feec0d
+Coverage, slice                     90% lines, branches   100%, 100%                                8d9d5ee
 Coverage, top                       90% lines, branches   100%, 99.75%                              2feec0d
-Mutants, slice (all, control)       85%, 70%              86.7% (26 of 30), 95% (19 of 20)          dd2b140
-Mutants, top (all, control)         85%, 70%              90% (27 of 30), 95% (19 of 20)            dd2b140
+Mutants, slice (all, control)       85%, 70%              86.7% (26 of 30), 95% (19 of 20)          8d9d5ee
+Mutants, top (all, control)         85%, 70%              90% (27 of 30), 95% (19 of 20)            807cb1d
 Scan chains                         every chain shifts    8 slice and 36 top chains pass            503f1d8
 Slice netlists against RTL          proved equal          synthesized and laid-out netlists         934cf78
-Sign-off                            SIGNOFF PASS          slice whole run not repeated, top levels  561bb19
+Sign-off, base                      SIGNOFF PASS          SIGNOFF PASS, slice and top               807cb1d
+Sign-off, stepping B slice          SIGNOFF PASS          SIGNOFF PASS                              f4bcb08
+Sign-off, stepping B top            SIGNOFF PASS          run started, no verdict yet               81ab559
+Stepping B ECO disturbance          at most 300           89 (37 added, 32 resized, 20 moved)       f4bcb08
+Stepping B setup, hold (SS, FF)     WNS 0, 0              +21.96 ps, +8.7 ps                        f4bcb08
 ==================================  ====================  ========================================  ========
