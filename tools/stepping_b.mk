@@ -104,6 +104,7 @@ top-b-final:
 	$(TOP_LAYOUT) FLOW_VARIANT=stepping_b SLICE_VIEWS=$(SB_SLICE_VIEWS) \
 	  TOP_SLICE_GDS=$(SB_SLICE_FINAL)/tce_slice.gds do-gds
 	mkdir -p $(SB_TOP_FINAL)
+	cp $(SB_TOP_RESULTS)/6_final.def $(SB_TOP_FINAL)/tce_top.def
 	cp $(SB_TOP_RESULTS)/6_final.gds $(SB_TOP_FINAL)/tce_top.gds
 
 # The stepping B synthesis against the stepping B RTL, with the synthesis
