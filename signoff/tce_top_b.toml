@@ -16,15 +16,15 @@ patience = 8
 
 [files]
 synth = "build/tce_top/synth/tce_top.v"
-def   = "build/tce_top/final/tce_top.def"
+def   = "build/stepping_b/tce_top/final/tce_top.def"
 gds   = "build/stepping_b/tce_top/final/tce_top.gds"
 
 # ------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------
 
-# The top's floorplan, netlist, placement and wiring are the base's; only
-# the slices' contents change.
+# The top's floorplan, netlist, placement and wiring are the base's, in a
+# copy of its DEF; only the slices' contents change.
 [frozen]
 start  = "build/tce_top/final/tce_top.def"
 keep   = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
