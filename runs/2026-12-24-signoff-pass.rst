@@ -162,6 +162,22 @@ does check it, runs on the arbiter alone.
 4 Stepping B, top
 =================
 
-The whole run of the stepping B top (``signoff/tce_top_b.toml``) was started
-after the slice's run and had not ended when these records were written; it
-has no verdict yet.
+The whole run of the stepping B top was started on commit e306a41
+(``signoff run signoff/tce_top_b.toml -j 8 --record``) after the slice's run.
+Its frozen check stopped at once:
+
+::
+
+   ERROR frozen       0 of 1 items passed, 21 s
+           error run: frozen.start is the final layout itself
+
+because the configuration gave the base top's DEF both as the start and as
+the final layout. Commit b0e8a2f gives the stepping B top its own copy of the
+DEF that its GDS was streamed from, and ``--only frozen`` then passed 8 of 8
+items (ports, netlist, placement, base layers, pins, pin order, outline,
+clock tree). By the time this record was written, 47 minutes into the run,
+25 checks had passed (among them bench, coverage, gatesim, rtl,
+equiv, slack, clocks, sdc, power, ir and lvs); drc, mutants, levels, goals
+and record had not ended. The run could not end before this record was
+committed, so the stepping B top has no verdict yet: its whole run has to be
+made again on commit b0e8a2f or later.

@@ -33,7 +33,7 @@ Scan chains                         every chain shifts    8 slice and 36 top cha
 Slice netlists against RTL          proved equal          synthesized and laid-out netlists         934cf78
 Sign-off, base                      SIGNOFF PASS          SIGNOFF PASS, slice and top               807cb1d
 Sign-off, stepping B slice          SIGNOFF PASS          SIGNOFF PASS                              f4bcb08
-Sign-off, stepping B top            SIGNOFF PASS          run started, no verdict yet               81ab559
+Sign-off, stepping B top            SIGNOFF PASS          frozen fixed, 25 checks passed, open      b0e8a2f
 Stepping B ECO disturbance          at most 300           89 (37 added, 32 resized, 20 moved)       f4bcb08
 Stepping B setup, hold (SS, FF)     WNS 0, 0              +21.96 ps, +8.7 ps                        f4bcb08
 ==================================  ====================  ========================================  ========
