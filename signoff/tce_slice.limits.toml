@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_merge_ids_per_lane_cycle"
 min = 3.6
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 266.382 x 169.560 um, 62% at floorplan
+min = 45167
+max = 45168

@@ -69,3 +69,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_merge_ids_per_lane_cycle"
 min = 3.6
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 661.770 x 413.640 um, 1.6:1
+min = 273734
+max = 273735
