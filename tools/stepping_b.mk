@@ -71,9 +71,9 @@ SB_SLICE_PROOF   = $(realpath $(BUILD))/stepping_b/tce_slice/proof-final
 SB_SLICE_SOURCES = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' \
                      < $(PROJECT)/designs/tce_slice_b.json)
 
-.PHONY: eqcheck-slice-b-final
-eqcheck-slice-b-final:
-	test -f $(SB_SLICE_FINAL)/tce_slice.v || { echo "eqcheck-slice-b-final: no patched netlist, run slice-b-final"; exit 1; }
+.PHONY: equivalence-slice-b-final
+equivalence-slice-b-final:
+	test -f $(SB_SLICE_FINAL)/tce_slice.v || { echo "equivalence-slice-b-final: no patched netlist, run slice-b-final"; exit 1; }
 	rm -rf $(SB_SLICE_PROOF) && mkdir -p $(SB_SLICE_PROOF)/in
 	cd $(PROJECT) && $(GATESYN) ref --top tce_slice \
 	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) --remove-port scan_out \
@@ -112,8 +112,8 @@ top-b-final:
 # patched slice equal to this netlist register by register.
 SB_SYNTH_PROOF = $(realpath $(BUILD))/stepping_b/tce_slice/proof
 
-.PHONY: eqcheck-slice-b
-eqcheck-slice-b: $(SB_SLICE_SYNTH)
+.PHONY: equivalence-slice-b
+equivalence-slice-b: $(SB_SLICE_SYNTH)
 	rm -rf $(SB_SYNTH_PROOF) && mkdir -p $(SB_SYNTH_PROOF)/in
 	cd $(PROJECT) && $(GATESYN) ref --top tce_slice \
 	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) \
@@ -125,14 +125,14 @@ eqcheck-slice-b: $(SB_SLICE_SYNTH)
 	cd $(SB_SYNTH_PROOF) && $(EQCHECK) --config job.yaml
 
 # The same proof must refuse the base synthesis against the stepping B RTL
-.PHONY: eqcheck-slice-b-fault
-eqcheck-slice-b-fault:
-	test -f $(SB_SYNTH_PROOF)/job.yaml || { echo "eqcheck-slice-b-fault: run eqcheck-slice-b first"; exit 1; }
+.PHONY: equivalence-slice-b-fault
+equivalence-slice-b-fault:
+	test -f $(SB_SYNTH_PROOF)/job.yaml || { echo "equivalence-slice-b-fault: run equivalence-slice-b first"; exit 1; }
 	rm -rf $(SB_SYNTH_PROOF)-fault && mkdir -p $(SB_SYNTH_PROOF)-fault/in
 	cp $(SB_SYNTH_PROOF)/job.yaml $(SB_SYNTH_PROOF)-fault/
 	cp $(SB_SYNTH_PROOF)/in/reference.v* $(SB_SYNTH_PROOF)-fault/in/
 	cp $(SLICE_SYNTH) $(SB_SYNTH_PROOF)-fault/in/netlist.v
 	cp -r $(dir $(SLICE_SYNTH))stages $(SB_SYNTH_PROOF)-fault/in/stages
 	cd $(SB_SYNTH_PROOF)-fault && $(EQCHECK) --config job.yaml; \
-	  status=$$?; test $$status -eq 1 || { echo "eqcheck-slice-b-fault: exit $$status, not 1"; exit 1; }
-	echo "eqcheck-slice-b-fault: the base synthesis was refused against the stepping B RTL"
+	  status=$$?; test $$status -eq 1 || { echo "equivalence-slice-b-fault: exit $$status, not 1"; exit 1; }
+	echo "equivalence-slice-b-fault: the base synthesis was refused against the stepping B RTL"

@@ -157,10 +157,10 @@ SLICE_SOURCES   = $(shell python3 -c 'import json, sys; print(*json.load(sys.std
 
 # A netlist proved against a reference from later RTL fails at whatever
 # changed in between, so the sources must still be those that synthesis read.
-.PHONY: eqcheck-slice
-eqcheck-slice: $(SLICE_SYNTH)
+.PHONY: equivalence-slice
+equivalence-slice: $(SLICE_SYNTH)
 	cd $(PROJECT) && sha256sum --quiet -c $(dir $(SLICE_SYNTH))sources.sha256 \
-	  || { echo "eqcheck-slice: the RTL changed after synthesis, run synth-slice again"; exit 1; }
+	  || { echo "equivalence-slice: the RTL changed after synthesis, run synth-slice again"; exit 1; }
 	rm -rf $(SLICE_PROOF) && mkdir -p $(SLICE_PROOF)/in
 	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-G LANES=$(LANES)) \
 	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) \
@@ -185,11 +185,11 @@ eqcheck-slice: $(SLICE_SYNTH)
 SLICE_FINAL_PROOF   = $(realpath $(BUILD))/tce_slice/proof-final
 SLICE_FINAL_NETLIST = $(SLICE_RESULTS)/6_final.v
 
-.PHONY: eqcheck-slice-final
-eqcheck-slice-final:
-	test -f $(SLICE_FINAL_NETLIST) || { echo "eqcheck-slice-final: no final netlist, run slice-final"; exit 1; }
+.PHONY: equivalence-slice-final
+equivalence-slice-final:
+	test -f $(SLICE_FINAL_NETLIST) || { echo "equivalence-slice-final: no final netlist, run slice-final"; exit 1; }
 	cd $(PROJECT) && sha256sum --quiet -c $(dir $(SLICE_SYNTH))sources.sha256 \
-	  || { echo "eqcheck-slice-final: the RTL changed after synthesis, run the slice flow again"; exit 1; }
+	  || { echo "equivalence-slice-final: the RTL changed after synthesis, run the slice flow again"; exit 1; }
 	rm -rf $(SLICE_FINAL_PROOF) && mkdir -p $(SLICE_FINAL_PROOF)/in
 	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-G LANES=$(LANES)) \
 	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) --remove-port scan_out \
@@ -201,9 +201,9 @@ eqcheck-slice-final:
 	cd $(SLICE_FINAL_PROOF) && $(EQCHECK) --config job.yaml
 
 # The proof must fail once on a netlist with one AND gate turned into an OR.
-.PHONY: eqcheck-slice-final-fault
-eqcheck-slice-final-fault:
-	test -f $(SLICE_FINAL_PROOF)/job.yaml || { echo "eqcheck-slice-final-fault: run eqcheck-slice-final first"; exit 1; }
+.PHONY: equivalence-slice-final-fault
+equivalence-slice-final-fault:
+	test -f $(SLICE_FINAL_PROOF)/job.yaml || { echo "equivalence-slice-final-fault: run equivalence-slice-final first"; exit 1; }
 	rm -rf $(SLICE_FINAL_PROOF)-fault && mkdir -p $(SLICE_FINAL_PROOF)-fault/in
 	cp $(SLICE_FINAL_PROOF)/job.yaml $(SLICE_FINAL_PROOF)-fault/
 	cp $(SLICE_FINAL_PROOF)/in/reference.v* $(SLICE_FINAL_PROOF)-fault/in/
@@ -211,8 +211,8 @@ eqcheck-slice-final-fault:
 	  > $(SLICE_FINAL_PROOF)-fault/in/netlist.v
 	! cmp -s $(SLICE_FINAL_PROOF)/in/netlist.v $(SLICE_FINAL_PROOF)-fault/in/netlist.v
 	cd $(SLICE_FINAL_PROOF)-fault && $(EQCHECK) --config job.yaml; \
-	  status=$$?; test $$status -eq 1 || { echo "eqcheck-slice-final-fault: exit $$status, not 1"; exit 1; }
-	echo "eqcheck-slice-final-fault: the changed netlist was refused"
+	  status=$$?; test $$status -eq 1 || { echo "equivalence-slice-final-fault: exit $$status, not 1"; exit 1; }
+	echo "equivalence-slice-final-fault: the changed netlist was refused"
 
 # ------------------------------------------------------------
 # Flat timing and clock trees across the levels
