@@ -12,7 +12,7 @@ include $(PROJECT)/tools/tools.mk
 SIGNOFF := signoff run
 CHECK   := openroad -no_splash -exit
 
-.PHONY: help ci bench lane-bench cycle-model xprop mutants arb-bench arb-bench-fault signoff-b \
+.PHONY: help ci bench lane-bench cycle-model xprop mutants arb-bench arb-bench-fault \
         early-slice early-top check-floorplan check-floorplan-faults scan scan-faults equivalence-slice \
         equivalence-slice-final equivalence-slice-final-fault equivalence-slice-b \
         equivalence-slice-b-fault equivalence-slice-b-final flat-timing flat-timing-fault clock-report signoff
@@ -32,9 +32,9 @@ help:
 	@echo "make flat-timing      flat timing of the top with the slices' netlists"
 	@echo "make flat-timing-fault  the flat check on a cut clock period, which must fail"
 	@echo "make clock-report     clock insertion delay and skew of each level"
-	@echo "make signoff          every level to GDS, sign-off and the own checks"
+	@echo "make signoff          both revisions to GDS, sign-off of all four and the own checks"
 	@echo "make arb-bench        bank arbiter bench of the base and stepping B"
-	@echo "make signoff-b        stepping B: slice ECO, top GDS and sign-off of both"
+	@echo "make layouts          base and stepping B layouts of both levels, to GDS"
 
 # ------------------------------------------------------------
 # Function
@@ -90,36 +90,18 @@ check-floorplan-faults:
 
 SCAN_SLICE_DEF ?= $(BUILD)/tce_slice/final/tce_slice.def
 SCAN_TOP_DEF   ?= $(BUILD)/tce_top/final/tce_top.def
+SCAN_BUILD     ?= $(BUILD)/scan-sim
 
 scan:
-	BUILD_DIR=$(BUILD)/scan-sim bash scripts/check_scan.sh slice $(SCAN_SLICE_DEF)
-	BUILD_DIR=$(BUILD)/scan-sim bash scripts/check_scan.sh top $(SCAN_TOP_DEF)
+	BUILD_DIR=$(SCAN_BUILD) bash scripts/check_scan.sh slice $(SCAN_SLICE_DEF)
+	BUILD_DIR=$(SCAN_BUILD) bash scripts/check_scan.sh top $(SCAN_TOP_DEF)
 
 # Each kept fault must break its chain, and nothing else may end the run
 scan-faults:
 	for fault in tests/faults/scan_*.tcl; do \
-	  BUILD_DIR=$(BUILD)/scan-sim bash scripts/check_scan.sh --fault $$fault slice $(SCAN_SLICE_DEF); \
+	  BUILD_DIR=$(SCAN_BUILD) bash scripts/check_scan.sh --fault $$fault slice $(SCAN_SLICE_DEF); \
 	  test $$? -eq 1 || exit 1; \
 	done
-
-# Equivalence of the slice's synthesized and laid-out netlists with its RTL
-equivalence-slice: eqcheck-slice
-
-equivalence-slice-final: eqcheck-slice-final
-
-# The proof must refuse a netlist with one gate changed
-equivalence-slice-final-fault: eqcheck-slice-final-fault
-
-# The stepping B synthesis against the stepping B RTL, and the base
-# synthesis, which that proof must refuse. Sign-off's equivalence check
-# proves the patched slice equal to the stepping B synthesis.
-equivalence-slice-b: eqcheck-slice-b
-
-equivalence-slice-b-fault: eqcheck-slice-b-fault
-
-# The patched slice against the stepping B RTL directly, which ends with no
-# answer (a listed miss, see eco/stepping_b/README.rst)
-equivalence-slice-b-final: eqcheck-slice-b-final
 
 # ------------------------------------------------------------
 # Continuous integration
@@ -132,21 +114,62 @@ ci:
 # Sign-off
 # ------------------------------------------------------------
 
-# Both levels are built to GDS first, the slice with its views, and each
-# whole run is followed by the project's own checks across the levels.
-signoff:
-	$(MAKE) slice-final slice-views
-	$(MAKE) top-final
-	$(SIGNOFF) signoff/tce_slice.toml -j $(JOBS) --out $(BUILD)/signoff/tce_slice
-	$(SIGNOFF) signoff/tce_top.toml -j $(JOBS) --out $(BUILD)/signoff/tce_top
-	$(MAKE) flat-timing flat-timing-fault clock-report scan check-floorplan
+# The layouts are built first: the base slice, then the base top beside the
+# stepping B slice ECO, then the stepping B top. Thread counts are pinned,
+# because the router's result depends on them.
+LAYOUT_THREADS ?= 8
+ECO_THREADS    ?= 4
+SIGNOFF_JOBS   ?= 6
+SIGNOFF_FLAGS  ?=
+SIGNOFF_LOGS    = $(BUILD)/logs/signoff
 
-# Stepping B starts from the routed base slice and the base top, which
-# 'make signoff' builds, and signs off the slice before the top.
-signoff-b:
-	$(MAKE) slice-b-final
-	$(MAKE) slice-b-views
-	$(MAKE) top-b-final
-	$(SIGNOFF) signoff/tce_slice_b.toml -j $(JOBS) --out $(BUILD)/signoff/tce_slice-b
-	$(SIGNOFF) signoff/tce_top_b.toml -j $(JOBS) --out $(BUILD)/signoff/tce_top-b
+.PHONY: layouts layouts-side slice-b-built signoff-runs own-checks own-checks-b \
+        signoff-tce_slice signoff-tce_top signoff-tce_slice-b signoff-tce_top-b
+
+layouts:
+	$(MAKE) slice-final slice-views stepping-b-synth THREADS=$(LAYOUT_THREADS)
+	$(MAKE) -j 2 layouts-side
+	$(MAKE) top-b-final THREADS=$(LAYOUT_THREADS)
+
+layouts-side: top-final slice-b-built
+
+top-final: THREADS = $(LAYOUT_THREADS)
+
+slice-b-built:
+	$(MAKE) slice-b-final slice-b-views THREADS=$(ECO_THREADS)
+
+# Whole sign-off runs: the two slices side by side, and each top once its
+# own slice has passed, since the top's levels check reads that run.
+signoff-runs: signoff-tce_top signoff-tce_top-b
+
+signoff-tce_top:   signoff-tce_slice
+signoff-tce_top-b: signoff-tce_slice-b
+
+signoff-tce_slice signoff-tce_top signoff-tce_slice-b signoff-tce_top-b:
+	mkdir -p $(SIGNOFF_LOGS)
+	config=signoff/$(subst -b,_b,$(patsubst signoff-%,%,$@)).toml; \
+	  $(SIGNOFF) $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(patsubst signoff-%,%,$@) \
+	  > $(SIGNOFF_LOGS)/$(patsubst signoff-%,%,$@).log 2>&1; \
+	  status=$$?; tail -n 3 $(SIGNOFF_LOGS)/$(patsubst signoff-%,%,$@).log; exit $$status
+
+# The project's own checks of both revisions on the runs' databases
+own-checks:
+	$(MAKE) flat-timing flat-timing-fault clock-report scan check-floorplan equivalence-slice-final
+
+own-checks-b:
+	$(MAKE) flat-timing flat-timing-fault clock-report REVISION=b
+	$(MAKE) scan SCAN_BUILD=$(BUILD)/scan-sim-b SCAN_SLICE_DEF=$(BUILD)/stepping_b/tce_slice/final/tce_slice.def \
+	  SCAN_TOP_DEF=$(BUILD)/stepping_b/tce_top/final/tce_top.def
 	$(MAKE) equivalence-slice-b equivalence-slice-b-fault
+
+# Everything from a clean checkout, with its wall time. SIGNOFF_FLAGS=--release
+# gives the release bars.
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	date -u +%s > $(SIGNOFF_LOGS)/start
+	$(MAKE) layouts
+	$(MAKE) -j 4 -k signoff-runs; status=$$?; \
+	  $(MAKE) -k own-checks own-checks-b || status=1; \
+	  end=$$(date -u +%s); start=$$(cat $(SIGNOFF_LOGS)/start); \
+	  echo "signoff: wall time $$(( (end - start) / 60 )) min, exit $$status" | tee $(SIGNOFF_LOGS)/wall_time; \
+	  exit $$status

@@ -33,17 +33,22 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
 # ------------------------------------------------------------
 
 # The top reads each slice as its netlist, so that the arrival at every
-# register of the engine is seen.
+# register of the engine is seen. The runs of stepping B are named in
+# CLOCK_SLICE_RUN and CLOCK_TOP_RUN.
+set slice_run [expr {[info exists ::env(CLOCK_SLICE_RUN)] ? $::env(CLOCK_SLICE_RUN) : "tce_slice"}]
+set top_run   [expr {[info exists ::env(CLOCK_TOP_RUN)] ? $::env(CLOCK_TOP_RUN) : "tce_top"}]
+set level_run [expr {$level eq "tce_top" ? $top_run : $slice_run}]
+
 if {$level eq "tce_top"} {
-  read_verilog $signoff/tce_slice/layout/final.v
+  read_verilog $signoff/$slice_run/layout/final.v
 }
-read_verilog $signoff/$level/layout/final.v
+read_verilog $signoff/$level_run/layout/final.v
 link_design $level
 
-read_spef $signoff/$level/parasitics/$process.spef
+read_spef $signoff/$level_run/parasitics/$process.spef
 if {$level eq "tce_top"} {
   foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-    read_spef -path $slice $signoff/tce_slice/parasitics/$process.spef
+    read_spef -path $slice $signoff/$slice_run/parasitics/$process.spef
   }
 }
 

@@ -32,14 +32,18 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
 # Netlists and parasitics
 # ------------------------------------------------------------
 
-# Each level's final netlist and extraction are those that sign-off judged
-read_verilog $signoff/tce_slice/layout/final.v
-read_verilog $signoff/tce_top/layout/final.v
+# Each level's final netlist and extraction are those that sign-off judged.
+# The runs of stepping B are named in FLAT_SLICE_RUN and FLAT_TOP_RUN.
+set slice_run [expr {[info exists ::env(FLAT_SLICE_RUN)] ? $::env(FLAT_SLICE_RUN) : "tce_slice"}]
+set top_run   [expr {[info exists ::env(FLAT_TOP_RUN)] ? $::env(FLAT_TOP_RUN) : "tce_top"}]
+
+read_verilog $signoff/$slice_run/layout/final.v
+read_verilog $signoff/$top_run/layout/final.v
 link_design tce_top
 
-read_spef $signoff/tce_top/parasitics/$process.spef
+read_spef $signoff/$top_run/parasitics/$process.spef
 foreach slice $slices {
-  read_spef -path $slice $signoff/tce_slice/parasitics/$process.spef
+  read_spef -path $slice $signoff/$slice_run/parasitics/$process.spef
 }
 
 # ------------------------------------------------------------
