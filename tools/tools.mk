@@ -219,44 +219,51 @@ equivalence-slice-final-fault:
 # ------------------------------------------------------------
 
 # Both read the netlists and extraction of the last whole sign-off run of
-# each level, from build/signoff/tce_slice and build/signoff/tce_top.
+# each level, from build/signoff/tce_slice and build/signoff/tce_top, or
+# with REVISION=b from the stepping B runs tce_slice-b and tce_top-b.
 SIGNOFF_OUT ?= $(BUILD)/signoff
+REVISION    ?=
+RUN_SUFFIX   = $(if $(REVISION),-$(REVISION))
+FLAT_DIR     = $(BUILD)/flat$(RUN_SUFFIX)
+CLOCKS_DIR   = $(BUILD)/clocks$(RUN_SUFFIX)
+RUN_NAMES    = FLAT_SLICE_RUN=tce_slice$(RUN_SUFFIX) FLAT_TOP_RUN=tce_top$(RUN_SUFFIX) \
+               CLOCK_SLICE_RUN=tce_slice$(RUN_SUFFIX) CLOCK_TOP_RUN=tce_top$(RUN_SUFFIX)
 
 .PHONY: flat-timing clock-report
 flat-timing:
-	mkdir -p $(BUILD)/flat
+	mkdir -p $(FLAT_DIR)
 	status=0; for corner in slow fast; do \
-	  cd $(PROJECT) && FLAT_CORNER=$$corner FLAT_SIGNOFF=$(SIGNOFF_OUT) \
-	    FLAT_SDC=constraints/tce_top_func.sdc FLAT_REPORT=$(BUILD)/flat/$$corner.rpt \
+	  cd $(PROJECT) && $(RUN_NAMES) FLAT_CORNER=$$corner FLAT_SIGNOFF=$(SIGNOFF_OUT) \
+	    FLAT_SDC=constraints/tce_top_func.sdc FLAT_REPORT=$(FLAT_DIR)/$$corner.rpt \
 	    $(LAYPNR) -threads $(THREADS) -exit scripts/flat_timing.tcl \
-	    > $(BUILD)/flat/$$corner.log 2>&1; \
-	  result=$$?; grep "^flat_timing:" $(BUILD)/flat/$$corner.log || tail -20 $(BUILD)/flat/$$corner.log; \
+	    > $(FLAT_DIR)/$$corner.log 2>&1; \
+	  result=$$?; grep "^flat_timing:" $(FLAT_DIR)/$$corner.log || tail -20 $(FLAT_DIR)/$$corner.log; \
 	  test $$result -eq 0 || status=1; \
 	done; exit $$status
 
 clock-report:
-	mkdir -p $(BUILD)/clocks
+	mkdir -p $(CLOCKS_DIR)
 	cd $(PROJECT) && for level in tce_slice tce_top; do \
 	  printf "%-8s %-6s %-24s %6s %8s %8s %8s %8s\n" Corner Clock Sinks Count Min Mean Max Skew \
-	    > $(BUILD)/clocks/$$level.rpt; \
+	    > $(CLOCKS_DIR)/$$level.rpt; \
 	  for corner in slow typical fast; do \
-	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_SIGNOFF=$(SIGNOFF_OUT) \
-	      CLOCK_SDC=constraints/$${level}_func.sdc CLOCK_REPORT=$(BUILD)/clocks/$$level.rpt \
+	    $(RUN_NAMES) CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_SIGNOFF=$(SIGNOFF_OUT) \
+	      CLOCK_SDC=constraints/$${level}_func.sdc CLOCK_REPORT=$(CLOCKS_DIR)/$$level.rpt \
 	      $(LAYPNR) -threads $(THREADS) -exit scripts/clock_report.tcl \
-	      > $(BUILD)/clocks/$$level.$$corner.log 2>&1 \
-	      || { tail -20 $(BUILD)/clocks/$$level.$$corner.log; exit 1; }; \
+	      > $(CLOCKS_DIR)/$$level.$$corner.log 2>&1 \
+	      || { tail -20 $(CLOCKS_DIR)/$$level.$$corner.log; exit 1; }; \
 	  done; \
-	  cat $(BUILD)/clocks/$$level.rpt; \
+	  cat $(CLOCKS_DIR)/$$level.rpt; \
 	done
 
 # The flat check must fail on constraints with the core clock cut to 600 ps
 .PHONY: flat-timing-fault
 flat-timing-fault:
-	mkdir -p $(BUILD)/flat
-	cd $(PROJECT) && FLAT_CORNER=slow FLAT_SIGNOFF=$(SIGNOFF_OUT) \
-	  FLAT_SDC=tests/cases/flat_timing/short_period.sdc FLAT_REPORT=$(BUILD)/flat/fault.rpt \
-	  $(LAYPNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(BUILD)/flat/fault.log 2>&1; \
-	  status=$$?; grep "^flat_timing:" $(BUILD)/flat/fault.log; \
+	mkdir -p $(FLAT_DIR)
+	cd $(PROJECT) && $(RUN_NAMES) FLAT_CORNER=slow FLAT_SIGNOFF=$(SIGNOFF_OUT) \
+	  FLAT_SDC=tests/cases/flat_timing/short_period.sdc FLAT_REPORT=$(FLAT_DIR)/fault.rpt \
+	  $(LAYPNR) -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/fault.log 2>&1; \
+	  status=$$?; grep "^flat_timing:" $(FLAT_DIR)/fault.log; \
 	  test $$status -eq 1 || { echo "flat-timing-fault: exit $$status, not 1"; exit 1; }
 
 # Stepping B rules
