@@ -116,27 +116,23 @@ ci:
 
 # The layouts are built first: the base slice, then the base top beside the
 # stepping B slice ECO, then the stepping B top. Thread counts are pinned,
-# because the router's result depends on them.
+# because the router's result depends on them. The flow's own rules are not
+# safe under make -j, so the two middle builds run as background jobs.
 LAYOUT_THREADS ?= 8
 ECO_THREADS    ?= 4
 SIGNOFF_JOBS   ?= 6
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LOGS    = $(BUILD)/logs/signoff
 
-.PHONY: layouts layouts-side slice-b-built signoff-runs own-checks own-checks-b \
+.PHONY: layouts signoff-runs own-checks own-checks-b \
         signoff-tce_slice signoff-tce_top signoff-tce_slice-b signoff-tce_top-b
 
 layouts:
 	$(MAKE) slice-final slice-views stepping-b-synth THREADS=$(LAYOUT_THREADS)
-	$(MAKE) -j 2 layouts-side
+	$(MAKE) top-final THREADS=$(LAYOUT_THREADS) & top=$$!; \
+	  { $(MAKE) slice-b-final THREADS=$(ECO_THREADS) && $(MAKE) slice-b-views THREADS=$(ECO_THREADS); }; \
+	  eco=$$?; wait $$top; status=$$?; test $$eco -eq 0 && test $$status -eq 0
 	$(MAKE) top-b-final THREADS=$(LAYOUT_THREADS)
-
-layouts-side: top-final slice-b-built
-
-top-final: THREADS = $(LAYOUT_THREADS)
-
-slice-b-built:
-	$(MAKE) slice-b-final slice-b-views THREADS=$(ECO_THREADS)
 
 # Whole sign-off runs: the two slices side by side, and each top once its
 # own slice has passed, since the top's levels check reads that run.
