@@ -504,6 +504,12 @@ count 0, if the result register is empty.
 When a task ends, the result register takes its ``src``, ``dst`` and count. It
 is emptied when ``result_ready`` is 1.
 
+The slice gives the task at the head of its task FIFO to the lowest lane whose
+``task_ready`` is 1, in the same cycle. The slice takes one result a cycle, in
+round robin from the lane after the last one taken, while the result path has
+credit. While credit lasts, a lane's result is therefore taken within three
+cycles of becoming valid.
+
 4.7 Prefetch and allocation sizing
 ----------------------------------
 
@@ -747,6 +753,14 @@ the cycle (section 4.6) and is compared with every lane of a lane unit bench
 in every cycle. The engine model is a transaction model: it checks each task,
 computes each result from the list contents, and keeps the expected count of
 every vertex, with ECC injection and drain.
+
+The testbench also runs a reference slice: four lane models with the bank
+allocation of section 4.5 on the same lists. It takes two timings of
+section 4.6.6 in a simpler form. A task that waits goes to the lowest free
+lane in the cycle it arrives, and every result is taken in the cycle it
+becomes valid. Both forms give the same cycles as long as no two results wait
+at once and a task is ready when a lane becomes free, so the performance
+counters are compared with the reference figures only in runs built that way.
 
 8.2 Workload and throughput figure
 ----------------------------------
