@@ -42,12 +42,12 @@ step()       { run_step pass "$@"; }
 fault_step() { run_step fail "$@"; }
 
 # ------------------------------------------------------------
-# Lane 1: mutants (5 threads)
+# Lane 1: mutants (4 threads)
 # ------------------------------------------------------------
 
 lane_mutants() {
-  step mutants_top        signoff run signoff/tce_top.toml -j 5 --only mutants --out build/signoff/tce_top.mutants
-  step mutants_slice      signoff run signoff/tce_slice.toml -j 5 --only mutants --out build/signoff/tce_slice.mutants
+  step mutants_top        signoff run signoff/tce_top.toml -j 4 --only mutants --out build/signoff/tce_top.mutants
+  step mutants_slice      signoff run signoff/tce_slice.toml -j 4 --only mutants --out build/signoff/tce_slice.mutants
 }
 
 # ------------------------------------------------------------
@@ -84,7 +84,7 @@ lane_layout() {
   step equivalence_slice  make equivalence-slice
   step equivalence_b      make equivalence-slice-b
   step equivalence_b_fault make equivalence-slice-b-fault
-  step slice_b_frozen     signoff run signoff/tce_slice_b.toml -j 4 --only frozen,equiv --out build/signoff/tce_slice-b.eco &
+  step slice_b_frozen     signoff run signoff/tce_slice_b.toml -j 4 --only frozen,equiv --out build/signoff/tce_slice-b.eco
   step early_slice        signoff run signoff/tce_slice.toml -j 4 --early build/tce_slice/place/tce_slice.def --out build/signoff/tce_slice.early
   step early_top          signoff run signoff/tce_top.toml -j 4 --early build/tce_top/place/tce_top.def --out build/signoff/tce_top.early
   step floorplan          make check-floorplan
@@ -93,7 +93,6 @@ lane_layout() {
   step scan_faults        make scan-faults
   step equivalence_final  make equivalence-slice-final
   step equivalence_fault  make equivalence-slice-final-fault
-  wait
 }
 
 lane_mutants &
