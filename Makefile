@@ -104,6 +104,76 @@ scan-faults:
 	done
 
 # ------------------------------------------------------------
+# Own figures of the routed levels
+# ------------------------------------------------------------
+
+# The floorplan targets, the SLVT share and the clock arrivals of the final
+# layouts and netlists, or with REVISION=b of stepping B. The stepping B top
+# keeps the base top's netlist and writes none of its own, so its cells are
+# counted from its DEF. The clock figures come from the sign-off runs, as in
+# clock-report.
+ROUTED_DIR       = $(BUILD)/routed$(RUN_SUFFIX)
+ROUTED_TREE      = $(if $(REVISION),$(BUILD)/stepping_b,$(BUILD))
+ROUTED_SLICE_DEF = $(ROUTED_TREE)/tce_slice/final/tce_slice.def
+ROUTED_TOP_DEF   = $(ROUTED_TREE)/tce_top/final/tce_top.def
+ROUTED_SLICE_LEF = $(ROUTED_TREE)/tce_slice/views/tce_slice.lef
+ROUTED_SLICE_V   = $(if $(REVISION),$(ROUTED_TREE)/tce_slice/final/tce_slice.v,$(SLICE_RESULTS)/6_final.v)
+ROUTED_TOP_V     = $(if $(REVISION),$(ROUTED_TOP_DEF),$(TOP_RESULTS)/6_final.v)
+ROUTED_LABEL     = $(if $(REVISION),stepping-$(REVISION),base)
+ROUTED_CASES     = $(PROJECT)/tests/cases
+ROUTED_LINES     = grep -E '^(PASS|FAIL|FIGURE) |^check_floorplan'
+
+.PHONY: check-routed routed-slice routed-top routed-cells routed-clocks check-routed-faults
+
+# Every part runs and prints its figures before the exit status is given
+check-routed:
+	$(MAKE) -k routed-slice routed-top routed-cells routed-clocks
+
+routed-slice:
+	mkdir -p $(ROUTED_DIR)
+	CHECK_CONFIG=flow/tce_slice/config.mk CHECK_STAGE=final CHECK_DEF=$(ROUTED_SLICE_DEF) \
+	  $(CHECK) scripts/check_floorplan.tcl > $(ROUTED_DIR)/slice.log 2>&1; \
+	  status=$$?; $(ROUTED_LINES) $(ROUTED_DIR)/slice.log || tail -20 $(ROUTED_DIR)/slice.log; exit $$status
+
+routed-top:
+	mkdir -p $(ROUTED_DIR)
+	CHECK_CONFIG=flow/tce_top/config.mk CHECK_STAGE=final CHECK_DEF=$(ROUTED_TOP_DEF) \
+	  CHECK_SLICE_LEF=$(ROUTED_SLICE_LEF) $(CHECK) scripts/check_floorplan_top.tcl > $(ROUTED_DIR)/top.log 2>&1; \
+	  status=$$?; $(ROUTED_LINES) $(ROUTED_DIR)/top.log || tail -20 $(ROUTED_DIR)/top.log; exit $$status
+
+routed-cells:
+	status=0; \
+	  python3 scripts/check_slvt.py --top tce_slice --label "slice $(ROUTED_LABEL)" $(ROUTED_SLICE_V) || status=1; \
+	  python3 scripts/check_slvt.py --top tce_top --label "top $(ROUTED_LABEL)" $(ROUTED_TOP_V) $(ROUTED_SLICE_V) || status=1; \
+	  exit $$status
+
+routed-clocks: clock-report
+	python3 scripts/check_clocks.py --slice $(CLOCKS_DIR)/tce_slice.rpt --top $(CLOCKS_DIR)/tce_top.rpt \
+	  --label $(ROUTED_LABEL)
+
+# Each check must refuse its kept bad input, with the verdict that the input
+# breaks: an M7 wire in the slice, an M3 wire across the keep-out, three
+# SLVT cells in ten, and a top clocked 60 ps after its slices.
+check-routed-faults:
+	mkdir -p $(ROUTED_DIR)
+	CHECK_FAULT=$(ROUTED_CASES)/check_routed/slice_wire_m7.tcl CHECK_CONFIG=flow/tce_slice/config.mk \
+	  CHECK_STAGE=final CHECK_DEF=$(ROUTED_SLICE_DEF) \
+	  $(CHECK) scripts/check_floorplan.tcl > $(ROUTED_DIR)/slice_fault.log 2>&1; \
+	  status=$$?; grep '^FAIL ' $(ROUTED_DIR)/slice_fault.log; \
+	  test $$status -eq 1 && grep -q '^FAIL  signal_layers ' $(ROUTED_DIR)/slice_fault.log
+	CHECK_FAULT=$(ROUTED_CASES)/check_routed/keepout_wire.tcl CHECK_CONFIG=flow/tce_top/config.mk \
+	  CHECK_STAGE=final CHECK_DEF=$(ROUTED_TOP_DEF) CHECK_SLICE_LEF=$(ROUTED_SLICE_LEF) \
+	  $(CHECK) scripts/check_floorplan_top.tcl > $(ROUTED_DIR)/top_fault.log 2>&1; \
+	  status=$$?; grep '^FAIL ' $(ROUTED_DIR)/top_fault.log; \
+	  test $$status -eq 1 && grep -q '^FAIL  keepout_signal_wires ' $(ROUTED_DIR)/top_fault.log
+	python3 scripts/check_slvt.py --top slvt_heavy $(ROUTED_CASES)/check_slvt/slvt_heavy.v; test $$? -eq 1
+	python3 scripts/check_clocks.py --slice $(ROUTED_CASES)/check_clocks/slice.rpt \
+	  --top $(ROUTED_CASES)/check_clocks/top_level_gap.rpt --label fault > $(ROUTED_DIR)/clocks_fault.log; \
+	  status=$$?; grep '^FAIL ' $(ROUTED_DIR)/clocks_fault.log; \
+	  test $$status -eq 1 && grep -q '^FAIL  level_difference ' $(ROUTED_DIR)/clocks_fault.log
+	echo "check-routed-faults: every check refused its bad input"
+
+# ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
 
@@ -134,12 +204,15 @@ layouts:
 	  eco=$$?; wait $$top; status=$$?; test $$eco -eq 0 && test $$status -eq 0
 	$(MAKE) top-b-final THREADS=$(LAYOUT_THREADS)
 
-# Whole sign-off runs: the two slices side by side, and each top once its
-# own slice has passed, since the top's levels check reads that run.
+# Whole sign-off runs, each top once its own slice has passed, since the
+# top's levels check reads that run. Two slice runs side by side ran out of
+# memory (each holds about 9 GB beside its checks), so the stepping B slice
+# waits for the base slice and runs beside the base top.
 signoff-runs: signoff-tce_top signoff-tce_top-b
 
-signoff-tce_top:   signoff-tce_slice
-signoff-tce_top-b: signoff-tce_slice-b
+signoff-tce_top:     signoff-tce_slice
+signoff-tce_slice-b: signoff-tce_slice
+signoff-tce_top-b:   signoff-tce_slice-b
 
 signoff-tce_slice signoff-tce_top signoff-tce_slice-b signoff-tce_top-b:
 	mkdir -p $(SIGNOFF_LOGS)
@@ -159,7 +232,8 @@ own-checks-b:
 	$(MAKE) equivalence-slice-b equivalence-slice-b-fault
 
 # Everything from a clean checkout, with its wall time. SIGNOFF_FLAGS=--release
-# gives the release bars.
+# gives the release bars, which compare the figures with runs/signoff.csv, so
+# a release can't also --record.
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	date -u +%s > $(SIGNOFF_LOGS)/start
@@ -169,3 +243,22 @@ signoff:
 	  end=$$(date -u +%s); start=$$(cat $(SIGNOFF_LOGS)/start); \
 	  echo "signoff: wall time $$(( (end - start) / 60 )) min, exit $$status" | tee $(SIGNOFF_LOGS)/wall_time; \
 	  exit $$status
+
+# ------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------
+
+# GDS, abstract, timing views, netlist, extraction and constraints of each
+# level and revision go to build/handoff, and MANIFEST.json there records
+# their sums and the sign-off run that judged each layout. A level whose
+# checks fail, or whose run is missing or not PASS, fails the rule.
+.PHONY: handoff handoff-faults
+
+handoff:
+	$(MAKE) handoff-views; status=$$?; \
+	  $(MAKE) handoff-manifest || status=1; \
+	  exit $$status
+
+# Each view check must refuse its kept bad input
+handoff-faults:
+	bash scripts/check_handoff_faults.sh
