@@ -49,6 +49,11 @@ foreach flavour {L R SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(CHECK_DEF)
 
+# A kept fault case changes the layout before it is judged
+if {[info exists ::env(CHECK_FAULT)]} {
+  source $::env(CHECK_FAULT)
+}
+
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set die   [$block getDieArea]
@@ -69,6 +74,10 @@ proc verdict {name ok detail} {
     puts "FAIL  $name  $detail"
     incr failed
   }
+}
+
+proc figure {name detail} {
+  puts "FIGURE  $name  $detail"
 }
 
 # ------------------------------------------------------------
@@ -96,6 +105,39 @@ if {$stage eq "floorplan"} {
   set measured  [expr {100.0 * $area / $core_area}]
   verdict utilization [expr {abs($measured - $utilization) <= $tolerance}] \
     [format "%.1f%% of the core at the floorplan, target %.0f%%" $measured $utilization]
+}
+
+# The target holds at the floorplan, so the routed figure is reported only.
+# Fill and decap cells are left out, as sign-off leaves them out.
+if {$stage eq "final"} {
+  set area  0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr cells
+  }
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  figure utilization [format "%.1f%% of the core routed (%d cells, taps and macros), target %.0f%% at the floorplan" \
+    [expr {100.0 * $area / $core_area}] $cells $utilization]
+}
+
+# ------------------------------------------------------------
+# Routed layers
+# ------------------------------------------------------------
+
+# Signals and supply both stay on M1 to max_layer inside the slice
+if {$stage eq "final"} {
+  source [file dirname [info script]]/routed_shapes.tcl
+  set routed [routed_shapes $block]
+  foreach class {signal supply} {
+    set used    [lsort [dict keys [dict get $routed $class]]]
+    set highest [highest_layer $tech $used]
+    set ceiling [[$tech findLayer $max_layer] getRoutingLevel]
+    verdict ${class}_layers [expr {$highest ne "" && [[$tech findLayer $highest] getRoutingLevel] <= $ceiling}] \
+      "$class wires on [join $used {, }], at most $max_layer"
+  }
 }
 
 # ------------------------------------------------------------
@@ -206,7 +248,7 @@ proc loads {net {inverted 0}} {
   return $found
 }
 
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set flops [llength [lmap inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set inst

@@ -13,6 +13,8 @@ set channel_max   12.0
 set keepout_size  40.0
 set keepout_layers {M1 M2 M3 M4}
 set max_layer     M7
+set supply_layer  M9
+set keepout_floor M5
 set top_chains    {32 33 34 35}
 set slice_orients {u_slice0 R0 u_slice1 R0 u_slice2 MX u_slice3 MX}
 
@@ -20,6 +22,9 @@ set slice_orients {u_slice0 R0 u_slice1 R0 u_slice2 MX u_slice3 MX}
 set south_only {axi_*}
 set west_only  {task_* count_* apb_* pclk presetn}
 set west_south {scan_* test_mode}
+
+# Pin layers by edge
+set edge_layers {west {M4 M6} south {M5 M7}}
 
 # ------------------------------------------------------------
 # Inputs
@@ -54,8 +59,15 @@ foreach macro {fakeram_256x64 fakeram7_2048x39} {
 read_lef $::env(CHECK_SLICE_LEF)
 read_def $::env(CHECK_DEF)
 
+# A kept fault case changes the layout before it is judged
+if {[info exists ::env(CHECK_FAULT)]} {
+  source $::env(CHECK_FAULT)
+}
+
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
 set die   [$block getDieArea]
+set core  [$block getCoreArea]
 
 proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
@@ -72,6 +84,10 @@ proc verdict {name ok detail} {
     puts "FAIL  $name  $detail"
     incr failed
   }
+}
+
+proc figure {name detail} {
+  puts "FIGURE  $name  $detail"
 }
 
 proc matches {name patterns} {
@@ -99,6 +115,22 @@ set height [microns [$die dy]]
 set ratio  [expr {$width / $height}]
 verdict outline [expr {abs($ratio - $aspect) <= $aspect_slack}] \
   [format "die %.2f x %.2f um, %.3f:1 landscape" $width $height $ratio]
+
+# The top has no utilization target. Fill and decap cells are left out, as
+# sign-off leaves them out.
+if {$stage eq "final"} {
+  set area  0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr cells
+  }
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  figure utilization [format "%.1f%% of the core routed (%d cells, taps, macros and slices)" \
+    [expr {100.0 * $area / $core_area}] $cells]
+}
 
 # ------------------------------------------------------------
 # Slices
@@ -178,10 +210,46 @@ if {$keepout ne ""} {
 }
 
 # ------------------------------------------------------------
+# Routed layers
+# ------------------------------------------------------------
+
+# No wire below the keep-out floor may enter the box, and no supply strap
+# on M6, whose tracks the spine's signals take across it.
+if {$stage eq "final"} {
+  source [file dirname [info script]]/routed_shapes.tcl
+  set routed [routed_shapes $block $keepout]
+
+  foreach {class ceiling} [list signal $max_layer supply $supply_layer] {
+    set used    [lsort [dict keys [dict get $routed $class]]]
+    set highest [highest_layer $tech $used]
+    verdict ${class}_layers [expr {$highest ne "" && [[$tech findLayer $highest] getRoutingLevel]
+                                   <= [[$tech findLayer $ceiling] getRoutingLevel]}] \
+      "$class wires on [join $used {, }], at most $ceiling"
+  }
+
+  if {$keepout ne ""} {
+    set floor [[$tech findLayer $keepout_floor] getRoutingLevel]
+    foreach class {signal supply} {
+      set low [lmap hit [dict get $routed inside $class] {
+        lassign $hit net layer
+        if {[[$tech findLayer $layer] getRoutingLevel] >= $floor
+            && !($class eq "supply" && $layer eq "M6")} continue
+        set hit
+      }]
+      set nets [lsort -unique [lmap hit $low { lindex $hit 0 }]]
+      set rule [expr {$class eq "supply" ? "below $keepout_floor or on M6" : "below $keepout_floor"}]
+      verdict keepout_${class}_wires [expr {![llength $low]}] \
+        "[llength [dict get $routed inside $class]] $class shapes in the keep-out, [llength $low] $rule [lrange $nets 0 3]"
+    }
+  }
+}
+
+# ------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------
 
-set misplaced {}
+set misplaced   {}
+set wrong_layer {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -202,16 +270,27 @@ foreach bterm [$block getBTerms] {
   }
   if {[llength $edges] != 1 || [lindex $edges 0] ni $allowed} {
     lappend misplaced "$name [join $edges /]"
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni [dict get $edge_layers [lindex $edges 0]]} {
+        lappend wrong_layer "$name $layer"
+      }
+    }
   }
 }
 verdict pin_edges [expr {![llength $misplaced]}] \
   "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
+verdict pin_layers [expr {![llength $wrong_layer]}] \
+  "[llength $wrong_layer] pin shapes off their edge's layers ([dict get $edge_layers west] west, [dict get $edge_layers south] south) [lrange $wrong_layer 0 4]"
 
 # ------------------------------------------------------------
 # Top scan chains
 # ------------------------------------------------------------
 
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set open {}
   foreach chain $top_chains {
     set bterm [$block findBTerm scan_in\[$chain\]]
