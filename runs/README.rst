@@ -27,6 +27,7 @@ slice views             top     final       +17.7    0         5.7   --        0
 fixed outline           slice   final       +18.6    0         9.6   --        0      --          503f1d8
 registered resets       top     final       +19.2    0         4.8   --        0      --          adaf585
 stepping B ECO          slice   final       +21.96   0         8.7   --        0      45,168      f4bcb08
+slice clock branch      top     clock tree  +22.0    0         10.0  --        --     --          8398169
 ======================  ======  ==========  =======  ========  ====  ========  =====  ==========  ========
 
 The records of these runs are in this folder, one file for each decision.
