@@ -1,0 +1,46 @@
+/* ============================================================
+   no_arc.lib
+   FF view whose output has no arc
+   ============================================================ */
+
+library (handoff_case_fast) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  capacitive_load_unit (1,ff);
+  lu_table_template(tree_template) {
+    variable_1 : input_net_transition;
+    index_1("5,10,20,40");
+  }
+  cell ("handoff_case") {
+    interface_timing : true;
+    pin("clk") {
+      direction : input;
+      clock : true;
+      capacitance : 1.36;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(tree_template) {
+          values("146.2,148.0,151.9,161.2");
+        }
+        cell_fall(tree_template) {
+          values("150.1,152.0,156.3,166.0");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(tree_template) {
+          values("202.9,204.1,207.0,217.8");
+        }
+        cell_fall(tree_template) {
+          values("215.8,217.2,221.0,238.7");
+        }
+      }
+    }
+    pin("data_out") {
+      direction : output;
+      capacitance : 0.0;
+    }
+  }
+}
