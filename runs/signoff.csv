@@ -46,3 +46,18 @@ tce_top,setup_slack_ns,0.014807
 tce_top,synth_cells,18335
 tce_top,timed_endpoints,34825
 tce_top,wire_length_um,855686
+tce_top-b,bench_merge_ids_per_lane_cycle,3.966
+tce_top-b,bench_workload_start_ns,4276
+tce_top-b,bench_workload_stop_ns,7536
+tce_top-b,cell_area_um2,5018.36
+tce_top-b,core_area_um2,269107
+tce_top-b,die_area_um2,273735
+tce_top-b,excepted_endpoints,1954
+tce_top-b,exceptions,10
+tce_top-b,hold_slack_ns,0.004267
+tce_top-b,max_delays_ns,10.851
+tce_top-b,period_ns,0.851
+tce_top-b,power_mw,343.811
+tce_top-b,setup_slack_ns,0.014807
+tce_top-b,timed_endpoints,34825
+tce_top-b,wire_length_um,855686
