@@ -17,7 +17,7 @@ limits, errors and mode changes, and recomputed its budgets. The second took
 the reset, fill and count-store cases below. Each finding is listed in the
 following table with the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The status says whether
-that test exists and passes on the design at the commit of this table.
+that test exists and passes on the design of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,8 @@ that test exists and passes on the design at the commit of this table.
      - medium
      - 0.5% for the slice fed where the top's M7 straps cross its pins, 2.5%
        for the top, bumps about 40 um apart per rail.
-     - sign-off ``ir`` at both levels: 0.40% in the slice, 1.99% at the top
+     - sign-off ``ir`` at both levels: 0.40% in the slice (8d9d5ee), 2.00%
+       at the top (807cb1d)
      - covered
    * - R13
      - Only M6 crosses the keep-out east to west, 625 tracks against about
@@ -136,8 +137,10 @@ that test exists and passes on the design at the commit of this table.
      - The fill bus on M6 above the keep-out, one broadcast task bus, the
        east slices' results merged east of it, no slice pins or top M6 straps
        beside or across it.
-     - top global-route congestion
-     - seen on a stand-in slice only
+     - top global and detailed routing with the hardened slices: 14 tracks
+       over adjusted capacity and none short of real tracks at global route,
+       router DRC 0 in the whole sign-off run of 807cb1d
+     - covered
    * - S1
      - The router retires an R beat that the fill unit saw refused, because
        ``axi_rready`` fell asynchronously with ``rst_n`` 200 ps before an
