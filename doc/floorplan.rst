@@ -239,10 +239,10 @@ SRAM clock pins                 781 to 824 (800)        447 to 472 (458)
 The slice's own insertion delay is 285 to 344 ps at SS and 165 to 220 ps at
 FF, from the same report of the slice alone.
 
-At the top of commit ed2d396 the tree had 447 cells, and hold repair added
-1,228 buffers after the tree and 1,121 after global routing. Of the
-registers that they end at, 796 took them on the scan input and 444 on the
-data input.
+In the signed-off top (whole sign-off run of 807cb1d, whose layout the
+clean rebuild of b218e28 gave again byte for byte), the tree builder placed
+479 clock buffers, and hold repair added 1,965 buffers after the tree and
+2,784 after global routing (the flow's logs of that layout).
 
 9 Power grid
 ============
@@ -287,23 +287,22 @@ M5 and M7 run north and south, and M1 to M4 are closed in the keep-out, so
 only M6 crosses it east to west. The strips beside it carry M2, M4 and M6.
 The fill bus, the task bus, the reset and the trunk's credits go east, and
 the merged result bus of ``u_slice1`` and ``u_slice3``, their credits and
-their status come west. Global routing of the top at commit ed2d396 crossed 774 nets past the
-keep-out, against the limit of about 850 at which the spine is made taller.
-The nets and tracks on each layer at the keep-out's centre line are listed
-in the following table.
+their status come west. In the routed top of 807cb1d, 763 nets cross the
+keep-out's centre line in the keep-out and its strips
+(``scripts/keepout_crossings.py`` on the final DEF), against the limit of
+about 850 at which the spine is made taller. The routed nets and the tracks
+on each layer at the centre line are listed in the following table.
 
 ============================  ===========  ===========  ===========
 Band                          M2           M4           M6
 ============================  ===========  ===========  ===========
-Strip above (15.1 um)         5 of 387     27 of 314    24 of 236
-Over the keep-out (40 um)     closed       closed       325 of 625
-Strip below (15.1 um)         182 of 387   151 of 314   100 of 236
+Strip above (15.1 um)         16 of 387    35 of 314    23 of 236
+Over the keep-out (40 um)     closed       closed       341 of 625
+Strip below (15.1 um)         134 of 387   128 of 314   86 of 236
 ============================  ===========  ===========  ===========
 
-That run left 57 gcell edges one track over capacity, at the edges
-of the entry and trunk regions where the stage registers crowd, and none
-at the keep-out. The densest gcell, at the west edge of the trunk region,
-is 104% full. Detailed routing leaves no violation, and
+Global routing of that layout left 14 tracks over adjusted capacity and
+no edge short of real tracks. Detailed routing leaves no violation, and
 the routed top has no wire below M5 inside the keep-out.
 
 11 Floorplan targets
