@@ -78,20 +78,18 @@ def slvt(figures_file, run):
     fail(f"no SLVT share of {run} in {figures_file}")
 
 
-def area(goal):
-    match = re.match(r"([\d.]+) \(at least ([\d.]+), at most ([\d.]+)\)", goal)
-    if not match:
-        return goal
-    value, low, high = (float(group) for group in match.groups())
-    return f"{value:,.1f} um2 ({low:,.0f} to {high:,.0f})"
+def area(report):
+    goal = [entry for entry in report["checks"].get("goals", {}).get("items", [])
+            if entry["name"].startswith("die_area_um2")]
+    value = figure(report, "die_area_um2", digits=1, unit=" um2")
+    if not goal:
+        return f"{value}, goal not judged in this run"
+    met = all(entry["status"] == "pass" for entry in goal)
+    return f"{value}, goal {'met' if met else 'missed'}"
 
 
 def rows(report, run, figures_file):
     status = report["verdict"]
-    goal = next((entry["text"] for entry in report["checks"]["goals"]["items"]
-                 if entry["name"] == "die_area_um2"), None)
-    if goal is None:
-        fail(f"{run}: no die_area_um2 goal")
     eco = "none (base)"
     if "eco_instances" in report["figures"]:
         eco = (f"{figure(report, 'eco_instances', digits=0)} instances "
@@ -106,7 +104,7 @@ def rows(report, run, figures_file):
         ("Hold (FF, SS)", f"{figure(report, 'hold_slack_func_FF_ns', 1000, 1, ' ps')}, "
                           f"{figure(report, 'hold_slack_func_SS_ns', 1000, 1, ' ps')}"),
         ("Shift setup (SS)", figure(report, "setup_slack_shift_SS_ns", 1, 2, " ns")),
-        ("Die area (goal)", area(goal)),
+        ("Die area (goal)", area(report)),
         ("Utilization", figure(report, "utilisation_pct", 1, 1, "%")),
         ("IR drop per rail", ir_rails(report)),
         ("Clock insertion, skew (SS)", f"{figure(report, 'clock_latency_ns', 1000, 0, ' ps')}, "
