@@ -32,7 +32,8 @@ slice clock branch      top     clock tree  +22.0    0         10.0  --        -
 
 The records of these runs are in this folder, one file for each decision.
 ``layout.png`` is written by ``flow/scripts/layout_image.tcl`` from the
-routed top of commit 0e6e378, with the slice abstract read through
+routed top of the release build (the layout of the whole run of 807cb1d,
+built again byte for byte), with the slice abstract read through
 ``LAYOUT_LEFS``, and reduced to 640 pixels wide and 64 colours by ImageMagick's
 ``convert``. ``signoff.csv`` is written by the sign-off command's
 ``--record`` option from the runs of section 2 and is compared by its record
