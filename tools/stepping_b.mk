@@ -63,8 +63,12 @@ slice-b-views:
 # ------------------------------------------------------------
 
 # As for the base: scan_en held low, the scan outputs left out on both sides.
-# On the ECO of f4bcb08 this direct proof ends with no answer (exit 2, no
-# relation between the registers found); the proof of the stepping B
+# The stepping B synthesis stages go in as hints, because their register
+# ladder names the RTL register of every flop of the patched slice, the
+# eight refill_turn flops included, which the ECO names as synthesis would.
+# The proof still ends with no answer (exit 2 after 1,094 s on 3416177, no
+# relation between the registers found), as it did without hints and with
+# the reset named, so it stays a listed miss. The proof of the stepping B
 # synthesis below and sign-off's equivalence check of the patched slice
 # against that synthesis stand in for it.
 SB_SLICE_PROOF   = $(realpath $(BUILD))/stepping_b/tce_slice/proof-final
@@ -74,13 +78,16 @@ SB_SLICE_SOURCES = $(shell python3 -c 'import json, sys; print(*json.load(sys.st
 .PHONY: equivalence-slice-b-final
 equivalence-slice-b-final:
 	test -f $(SB_SLICE_FINAL)/tce_slice.v || { echo "equivalence-slice-b-final: no patched netlist, run slice-b-final"; exit 1; }
+	test -d $(dir $(SB_SLICE_SYNTH))stages || { echo "equivalence-slice-b-final: no stepping B synthesis, run stepping-b-synth"; exit 1; }
 	rm -rf $(SB_SLICE_PROOF) && mkdir -p $(SB_SLICE_PROOF)/in
 	cd $(PROJECT) && $(GATESYN) ref --top tce_slice \
 	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) --remove-port scan_out \
 	  -o $(SB_SLICE_PROOF)/in/reference.v $(SB_SLICE_SOURCES)
 	python3 $(PROJECT)/scripts/drop_output.py $(SB_SLICE_FINAL)/tce_slice.v tce_slice scan_out \
 	  > $(SB_SLICE_PROOF)/in/netlist.v
+	cp -r $(dir $(SB_SLICE_SYNTH))stages $(SB_SLICE_PROOF)/in/stages
 	sed -e "s|@LIBRARIES@|$(subst $() ,$(comma) ,$(foreach library,$(PROOF_LIBRARIES),'$(library)'))|" \
+	  -e "s|^threads: .*|threads: $(THREADS)|" -e "s|^constants: .*|&\nhints: ['in/stages']|" \
 	  $(PROJECT)/tools/eqcheck_slice_final.yaml > $(SB_SLICE_PROOF)/job.yaml
 	cd $(SB_SLICE_PROOF) && $(EQCHECK) --config job.yaml
 

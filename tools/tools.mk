@@ -215,6 +215,49 @@ equivalence-slice-final-fault:
 	echo "equivalence-slice-final-fault: the changed netlist was refused"
 
 # ------------------------------------------------------------
+# Equivalence of the laid-out top
+# ------------------------------------------------------------
+
+# The slices are boxes on both sides, as are the task queue and count
+# macros, so the proof covers the top's own logic and every pin of them.
+# The scan outputs carry the top's chains and the slices' chains, and are
+# left out on both sides.
+TOP_FINAL_PROOF     = $(realpath $(BUILD))/tce_top/proof-final
+TOP_FINAL_NETLIST   = $(TOP_RESULTS)/6_final.v
+TOP_SOURCES         = $(shell python3 -c 'import json, sys; print(*json.load(sys.stdin)["files"])' \
+                        < $(PROJECT)/designs/tce_top.json)
+TOP_PROOF_LIBRARIES = $(filter-out %/fakeram_256x128.lib,$(PROOF_LIBRARIES)) \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
+
+.PHONY: equivalence-top-final
+equivalence-top-final:
+	test -f $(TOP_FINAL_NETLIST) || { echo "equivalence-top-final: no final netlist, run top-final"; exit 1; }
+	rm -rf $(TOP_FINAL_PROOF) && mkdir -p $(TOP_FINAL_PROOF)/in
+	cd $(PROJECT) && $(GATESYN) ref --top tce_top --blackbox tce_slice \
+	  $(foreach library,$(TOP_PROOF_LIBRARIES),--lib $(library)) --remove-port scan_out \
+	  -o $(TOP_FINAL_PROOF)/in/reference.v $(TOP_SOURCES)
+	python3 $(PROJECT)/scripts/drop_output.py $(TOP_FINAL_NETLIST) tce_top scan_out \
+	  > $(TOP_FINAL_PROOF)/in/netlist.v
+	sed -e "s|@LIBRARIES@|$(subst $() ,$(comma) ,$(foreach library,$(TOP_PROOF_LIBRARIES),'$(library)'))|" \
+	  -e "s|@THREADS@|$(THREADS)|" $(PROJECT)/tools/eqcheck_top_final.yaml > $(TOP_FINAL_PROOF)/job.yaml
+	cd $(TOP_FINAL_PROOF) && $(EQCHECK) --config job.yaml
+
+# The proof must fail once on a netlist with one AND gate turned into an OR.
+.PHONY: equivalence-top-final-fault
+equivalence-top-final-fault:
+	test -f $(TOP_FINAL_PROOF)/job.yaml || { echo "equivalence-top-final-fault: run equivalence-top-final first"; exit 1; }
+	rm -rf $(TOP_FINAL_PROOF)-fault && mkdir -p $(TOP_FINAL_PROOF)-fault/in
+	cp $(TOP_FINAL_PROOF)/job.yaml $(TOP_FINAL_PROOF)-fault/
+	cp $(TOP_FINAL_PROOF)/in/reference.v* $(TOP_FINAL_PROOF)-fault/in/
+	sed -e '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(TOP_FINAL_PROOF)/in/netlist.v \
+	  > $(TOP_FINAL_PROOF)-fault/in/netlist.v
+	! cmp -s $(TOP_FINAL_PROOF)/in/netlist.v $(TOP_FINAL_PROOF)-fault/in/netlist.v
+	cd $(TOP_FINAL_PROOF)-fault && $(EQCHECK) --config job.yaml; \
+	  status=$$?; test $$status -eq 1 || { echo "equivalence-top-final-fault: exit $$status, not 1"; exit 1; }
+	echo "equivalence-top-final-fault: the changed netlist was refused"
+
+# ------------------------------------------------------------
 # Flat timing and clock trees across the levels
 # ------------------------------------------------------------
 
@@ -268,3 +311,6 @@ flat-timing-fault:
 
 # Stepping B rules
 -include $(PROJECT)/tools/stepping_b.mk
+
+# Hand-off views
+-include $(PROJECT)/tools/handoff.mk
