@@ -105,11 +105,40 @@ Sign-off's equivalence check compares the patched slice with the stepping B
 RTL's own synthesis register by register, and ``make equivalence-slice-b``
 proves that synthesis equal to the stepping B RTL, with the synthesis stages
 as hints; ``make equivalence-slice-b-fault`` must see that proof refuse the
-base synthesis. The direct proof of the patched slice against the stepping B
-RTL (``make equivalence-slice-b-final``, as the base's final proof) ends with
-no answer: exit 2, "no relation between the registers was found", after
-about 1,100 s, on the ECO of f4bcb08 and on a copy with its new nets renamed.
-It stays in as a listed miss; the two proofs above stand in for it.
+base synthesis.
+
+The direct proof of the patched slice against the stepping B RTL (``make
+equivalence-slice-b-final``, set up as the base's final proof) is a listed
+miss. Every attempt ends with no answer (exit 2), since the equivalence
+checker proves no relation between the registers of the two sides.
+The attempts are given in the following table. The first two ran on the ECO
+of f4bcb08, the others on 3416177 with the same netlist.
+
+==============================================  =========  ====  ======================================
+Attempt                                         Wall time  Exit  End
+==============================================  =========  ====  ======================================
+Base setup, registers free                      1,168 s    2     no register relation found
+The same, new nets renamed                      1,056 s    2     no register relation found
+Registers paired one to one by name             168 s      2     the scan flops are not paired by name
+Stepping B synthesis stages and their register  1,094 s    2     no register relation found, 15 result
+map as hints (the rule as kept)                                  register inputs undecided
+The same with the stepping B netlist as a       1,095 s    2     as above
+further middle stage
+Reset held for two cycles, no hints             1,995 s    2     search budget used up
+Reset held for two cycles, with the hints       2,057 s    2     search budget used up, the same 15
+                                                                 inputs undecided
+==============================================  =========  ====  ======================================
+
+The register map names all 28,013 flops of the patched slice, the eight
+``refill_turn`` flops included, and every name is found in the netlist. The
+15 inputs left undecided belong to the result register of the task unit
+(``u_tasks.result_data``), whose input cones hold the same cells and nets in
+the base and the patched slice (12 source registers each), so the ECO does
+not reach them. The cause lies in the checker's search and is not known
+further. The patched slice is proved equal to the stepping B synthesis by
+the same checker with registers free (EQUIVALENT, 231 s on one thread), and
+that synthesis to the stepping B RTL (``make equivalence-slice-b``, 62 s),
+so the two proofs together stand in for the direct one.
 
 4.2 Figures
 -----------
