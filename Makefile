@@ -35,6 +35,9 @@ help:
 	@echo "make signoff          both revisions to GDS, sign-off of all four and the own checks"
 	@echo "make arb-bench        bank arbiter bench of the base and stepping B"
 	@echo "make layouts          base and stepping B layouts of both levels, to GDS"
+	@echo "make check-routed     floorplan targets, SLVT share and clocks of the final layouts"
+	@echo "make handoff          hand-off views of both levels and revisions, with a manifest"
+	@echo "make equivalence-top-final  laid-out top netlist proved equal to its RTL, slices as boxes"
 
 # ------------------------------------------------------------
 # Function
@@ -224,12 +227,15 @@ signoff-tce_slice signoff-tce_top signoff-tce_slice-b signoff-tce_top-b:
 # The project's own checks of both revisions on the runs' databases
 own-checks:
 	$(MAKE) flat-timing flat-timing-fault clock-report scan check-floorplan equivalence-slice-final
+	$(MAKE) equivalence-top-final equivalence-top-final-fault
+	$(MAKE) check-routed check-routed-faults
 
 own-checks-b:
 	$(MAKE) flat-timing flat-timing-fault clock-report REVISION=b
 	$(MAKE) scan SCAN_BUILD=$(BUILD)/scan-sim-b SCAN_SLICE_DEF=$(BUILD)/stepping_b/tce_slice/final/tce_slice.def \
 	  SCAN_TOP_DEF=$(BUILD)/stepping_b/tce_top/final/tce_top.def
 	$(MAKE) equivalence-slice-b equivalence-slice-b-fault
+	$(MAKE) check-routed REVISION=b
 
 # Everything from a clean checkout, with its wall time. SIGNOFF_FLAGS=--release
 # gives the release bars, which compare the figures with runs/signoff.csv, so

@@ -93,6 +93,8 @@ lane_layout() {
   step scan_faults        make scan-faults
   step equivalence_final  make equivalence-slice-final
   step equivalence_fault  make equivalence-slice-final-fault
+  step equivalence_top    make equivalence-top-final
+  step equivalence_top_fault make equivalence-top-final-fault
 }
 
 lane_mutants &
@@ -120,7 +122,7 @@ for file in build/ci/*.result; do
 done
 
 # A step that left no result crashed its lane
-expected=30
+expected=32
 counted=$((passed + open + failed))
 if [ "$counted" -ne "$expected" ]; then
   failed=$((failed + expected - counted))
