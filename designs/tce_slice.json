@@ -68,7 +68,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_both +seed=3",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=offer_order"
     ]
   },
   "spec": "doc/spec.rst",

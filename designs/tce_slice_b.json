@@ -68,7 +68,9 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_both +seed=3",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=offer_order",
+      "+test=refill_bound +stepping=b"
     ]
   },
   "spec": "doc/spec.rst",

@@ -79,7 +79,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_both +seed=3",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=list_tails"
     ]
   },
   "spec": "doc/spec.rst",

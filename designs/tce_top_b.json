@@ -79,7 +79,9 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_both +seed=3",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=list_tails",
+      "+test=refill_bound +stepping=b"
     ]
   },
   "spec": "doc/spec.rst",

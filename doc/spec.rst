@@ -346,6 +346,39 @@ its own grant, wins. The flag is cleared in every other cycle and by reset.
 A probe therefore never wins twice in a row on a bank while a refill is
 waiting.
 
+A refill word in stepping B thus loses at most one cycle to probes, which
+bounds the time that a fill beat spends in the slice. The stages of a beat
+whose ``fill_valid`` is high at the slice's port in cycle t are listed in the
+following table, without probes on its banks and with a word that loses one
+cycle to a probe.
+
+======================================  ==============  =============
+Stage                                   Without probes  After a probe
+======================================  ==============  =============
+beat registered at the pin, buffered    t + 1           t + 1
+its four words request their banks      t + 2           t + 2
+last word written                       t + 2           t + 3
+entry retires                           t + 3           t + 4
+``fill_credit`` pulses                  t + 4           t + 5
+======================================  ==============  =============
+
+In stepping B every fill beat is therefore acknowledged on ``fill_credit`` at
+most 5 cycles after its ``fill_valid``, whatever the probes on its banks, and
+4 cycles after it when no probe meets its words. The bound also holds for a
+beat whose word queues behind an older word for the same bank. Beats reach a
+slice at most once a cycle and alternate between banks 0 to 3 and banks 4 to
+7, so the older word is written by cycle t + 1 of the younger beat. Entries
+retire in order, one per cycle, and the older entries retire by cycle t + 3.
+
+In the base design a refill word waits as long as any lane probes its bank.
+A lane is granted at most one probe in five cycles (section 4.4), so with
+four lanes a word can lose four cycles in a row, and an isolated beat is
+acknowledged up to 8 cycles after its ``fill_valid``. A word that queues
+behind one that waited can lose four more. At the top's ports the stepping B
+bound means that, with R beats offered in every cycle, beat j + 4 of a fill is
+taken at most one cycle later under probes than without them, because it
+waits for the credit of beat j.
+
 4.6 Lane
 --------
 

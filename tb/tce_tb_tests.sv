@@ -1904,6 +1904,9 @@ package tce_tb_tests_pkg;
       note("lane timing and slot checks done");
     endtask
 
+    `include "tce_tb_tests_slice.svh"
+    `include "tce_tb_tests_top.svh"
+
     // ----------------------------------------------------------
     // Run
     // ----------------------------------------------------------
@@ -1917,6 +1920,9 @@ package tce_tb_tests_pkg;
         "reset_core": test_reset_core();
         "reset_both": test_reset_both();
         "lanes":      test_lanes();
+        "list_tails": test_list_tails();
+        "refill_bound": test_refill_bound();
+        "offer_order": test_offer_order();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       wait_clk(20);
