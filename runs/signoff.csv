@@ -59,5 +59,6 @@ tce_top-b,max_delays_ns,10.851
 tce_top-b,period_ns,0.851
 tce_top-b,power_mw,343.811
 tce_top-b,setup_slack_ns,0.014807
+tce_top-b,synth_cells,18335
 tce_top-b,timed_endpoints,34825
 tce_top-b,wire_length_um,855686
