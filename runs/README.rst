@@ -62,4 +62,11 @@ lane timing tests       top     PASS: mutants 27 of 30                  dd2b140
 whole run               slice   SIGNOFF PASS, 28 checks                 8d9d5ee
 whole run               top     SIGNOFF PASS, 29 checks, levels passed  807cb1d
 whole run, stepping B   slice   SIGNOFF PASS, 29 checks, frozen passed  f4bcb08
+top-b figures, record   top     PARTIAL, figures written to the record  e69974f
+release, with record    slice   ERROR: a release can't record           b218e28
+release, slices paired  slice   both runs ended by out-of-memory        b218e28
+die area goal           top     placement and goal passed               e69974f
+die area goal           slice   stepping B, placement, frozen, goal     e69974f
+release                 slice   SIGNOFF PASS, 29 checks                 b218e28
+release, stepping B     top     FAIL: record, synth_cells had no row    f2cdc47
 ======================  ======  ======================================  ========

@@ -90,7 +90,7 @@ def area(report):
 
 def rows(report, run, figures_file):
     status = report["verdict"]
-    eco = "none (base)"
+    eco = "inside the slice" if run.endswith("-b") else "none (base)"
     if "eco_instances" in report["figures"]:
         eco = (f"{figure(report, 'eco_instances', digits=0)} instances "
                f"({figure(report, 'cells_added', digits=0)} added, "
