@@ -21,7 +21,9 @@ on M8 and M9. It runs on one core clock ``clk`` at 851 ps and one APB clock
 Two revisions are delivered, the base and stepping B. They share pins,
 outline, LEF and clock tree, and differ only inside the slices' bank arbiters
 (section 7). The base is signed off at both levels. The stepping B slice is
-signed off, and the stepping B top has no verdict yet.
+signed off. The stepping B top's release run passed every check of the
+design and failed only the record check, on a row missing from the
+project's record of figures, so it is not signed off yet.
 
 Every figure below names the run that gave it by its commit, as the runs
 table does, and all sign-off runs are of sign-off 1.6d. Figures that rest on
@@ -189,7 +191,8 @@ slice's mean arrival, whole run 8d9d5ee). The spread of the sinks is given
 in First whole sign-off runs, section 2.
 
 The views of stepping B were built in the same way from the stepping B top
-and the extraction of its sign-off run, which has no verdict yet. Their
+and the extraction of its release run (SIGNOFF FAIL on the record check
+alone, f2cdc47). Their
 ``clk`` figures differ from those above by at most 0.3 ps, and their
 ``pclk`` figures are the same. The views of the release run replace all of
 these figures, and the sign-off mean arrival of stepping B is open
@@ -448,8 +451,9 @@ Slice setup at SS, hold at FF  +21.98 ps, +8.7 ps        +21.96 ps, +8.7 ps
 Slice mean ``clk`` arrival,    282.3 ps                  282.5 ps
 SS
 Slice sign-off                 SIGNOFF PASS (8d9d5ee)    SIGNOFF PASS (f4bcb08)
-Top sign-off                   SIGNOFF PASS (807cb1d)    open, frozen check 8 of
-                                                         8 (b0e8a2f), no verdict
+Top sign-off                   SIGNOFF PASS (807cb1d)    FAIL on the record check
+                                                         alone, 30 checks passed
+                                                         (f2cdc47)
 =============================  ========================  ========================
 
 7.2 Proofs
