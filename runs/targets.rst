@@ -16,6 +16,7 @@ Core clock setup, top (SS)          WNS 0 (851 ps)        +14.8 ps, TNS 0, whole
 Core clock hold, top (FF, SS)       0                     +4.3 ps, +6.5 ps, whole run                 807cb1d
 Shift setup, top (SS)               0 (10 ns)             +4.48 ns, whole run                         807cb1d
 Flat timing, top with slices        WNS 0                 +21.2 ps setup (SS), +4.2 ps hold (FF)      9c4b02e
+Flat timing, stepping B top          WNS 0                 +21.2 ps setup (SS), +4.2 ps hold (FF)      fc91c2e
 Router and deck DRC, slice          0                     0 and 0 (92 of 459 windows), release        b218e28
 Router and deck DRC, top            0                     0 and 0 (563 of 2,814 windows)              807cb1d
 Slice die area (goal)               45,167 to 45,168 um2  45,167.7 um2, slice release                 b218e28
