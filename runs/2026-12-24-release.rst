@@ -102,3 +102,30 @@ layouts, 1 h 50 min for the base slice and then the longer of the base top
 (about 2 h 15 min) and the stepping B slice and top in turn (about
 1 h 50 min and 2 h 15 min), so about 6 h 20 min in all. No single ``make
 signoff`` ran that chain to its end in this release.
+
+5 Hand-off views
+================
+
+``make handoff THREADS=3`` ran on commit 3901c30 with a clean tree (about
+6 minutes) and wrote 11 files into each of ``build/handoff/base/tce_slice``,
+``base/tce_top``, ``b/tce_slice`` and ``b/tce_top`` (about 1.2 GB for each
+revision): GDS, LEF, netlist, SPEF for SS, TT and FF, Liberty at slow,
+typical and fast, and the SDC of the func and shift modes. Every LEF and
+Liberty check passed. The rule exited 1 because the stepping B top's run is
+not PASS, as its summary says::
+
+   base/tce_slice run tce_slice    PASS     11 files, 768 MB
+   base/tce_top   run tce_top      PASS     11 files, 431 MB
+   b/tce_slice    run tce_slice-b  PASS     11 files, 769 MB
+   b/tce_top      run tce_top-b    FAIL     11 files, 431 MB
+   handoff: b/tce_top: sign-off run tce_top-b is FAIL, not PASS
+
+The base slice's entry names the whole run of 8d9d5ee in this machine's
+build folder, which judged the same DEF as the release run.
+
+6 Flat timing of stepping B
+===========================
+
+``make flat-timing REVISION=b`` on the stepping B runs (the slice's of
+f4bcb08 and the top's release run) gave +21.2 ps of setup at SS and +4.2 ps
+of hold at FF, with no violation, on commit fc91c2e.
