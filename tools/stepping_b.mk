@@ -96,7 +96,9 @@ equivalence-slice-b-final:
 # ------------------------------------------------------------
 
 # The base top's final layout, streamed with the stepping B slice's GDS in
-# place of the base slice's.
+# place of the base slice's. The DEF of record is the base top's own, which
+# keeps the keep-out's M1 to M4 routing blockages; the flow's 6_final.def
+# that the stream reads has only the placement blockage.
 SB_TOP_RESULTS = $(TOP_FLOW)/results/asap7/tce_top/stepping_b
 SB_TOP_FINAL   = $(STEPPING_B)/tce_top/final
 
@@ -111,7 +113,7 @@ top-b-final:
 	$(TOP_LAYOUT) FLOW_VARIANT=stepping_b SLICE_VIEWS=$(SB_SLICE_VIEWS) \
 	  TOP_SLICE_GDS=$(SB_SLICE_FINAL)/tce_slice.gds do-gds
 	mkdir -p $(SB_TOP_FINAL)
-	cp $(SB_TOP_RESULTS)/6_final.def $(SB_TOP_FINAL)/tce_top.def
+	cp $(TOP_FINAL_DEF) $(SB_TOP_FINAL)/tce_top.def
 	cp $(SB_TOP_RESULTS)/6_final.gds $(SB_TOP_FINAL)/tce_top.gds
 
 # The stepping B synthesis against the stepping B RTL, with the synthesis
