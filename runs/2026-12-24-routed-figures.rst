@@ -120,6 +120,11 @@ enters the keep-out, but a router that reads this DEF is not kept out of it.
 The stepping B top sign-off folder holds a DEF from 08:25 that still has all
 five blockages, so its clock figures above are not affected.
 
+Since d0e7fbe the rule copies the base top's DEF of record, so the stepping
+B top's DEF equals the base top's byte for byte. ``make routed-top
+REVISION=b`` on that DEF then passed all 15 items, ``keepout_routing``
+among them (routing blockages on M1, M2, M3 and M4), in 35 s.
+
 4 Unchecked
 ===========
 
