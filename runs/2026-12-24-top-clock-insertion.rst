@@ -163,14 +163,60 @@ the tree in Engine top floorplan, scan, clock and power grid, section 8. Its
 own copy of the flow gave the database of the variant with both changes (the
 same checksum).
 
-4 Not run
+4 Routed
+========
+
+On 2026-12-24 the patch was applied to a detached copy of commit d0e7fbe,
+and the top was run from the base top's ``3_place.odb`` through the tree,
+global and detailed routing and the final report (``make top-final`` with
+six threads, about four minutes), in a build folder of its own that held
+copies of the base's placed top and routed slice. The base figures below are
+those of the top of record from the same flow steps. Arrivals were read with
+``scripts/clock_trace.tcl`` and the port registers with the same timer
+script as at the clock tree stage, both on ``6_final.odb`` with the flow's
+own extraction ``6_final.spef`` and the slice's slow or fast view, one
+corner a session. They are given in the following table.
+
+======================================  ==================  ==================
+Figure (SS unless named)                Base, of record     Both changes
+======================================  ==================  ==================
+Slice clock pins, min to max (mean)     472.7 to 480.4      265.6 to 270.3
+                                        (476.4)             (267.7)
+Top registers, min to max (mean)        791.5 to 841.7      548.8 to 593.0
+                                        (812.4)             (568.5)
+SRAM clock pins                         804.5 to 815.4      569.6 to 578.9
+Port registers (757), SS, about mean    815.6, -13.6 to     575.9, -20.9 to
+                                        +11.3               +17.1
+Port registers (757), FF, about mean    438.6, -9.8 to      366.0, -17.2 to
+                                        +5.2                +12.2
+Clock buffers at the tree stage         454 + 25            430 + 17
+Hold buffers, tree stage + global       1,965 + 2,784       1,467 + 2,627
+route
+Setup WNS at the final report           +19.2 ps            +38.7 ps
+Hold WNS at the final report            +4.8 ps             +8.0 ps
+Router DRC at the end                   0                   0
+Design area, utilization                200,982 um2, 75%    200,963 um2, 75%
+``make routed-top``                     15 of 15 pass       15 of 15 pass
+======================================  ==================  ==================
+
+Routed, the change takes 244 ps off the top's register insertion at SS and
+72 ps at FF, gains 19.5 ps of setup and 3.2 ps of hold in the flow's own
+report, and needs 655 fewer hold buffers. The spread of the port registers
+about their mean widens from 24.9 to 38.0 ps at SS, so the margin that
+section 3 named as the main risk is still there, but every port register
+lies within 21 ps of the mean. The floorplan targets of the routed top
+(keep-out, channels, pin edges and layers, scan chain ends) still pass.
+
+5 Not run
 =========
 
-Only the clock tree stage was run. Global and detailed routing, the final
-report, sign-off, the flat timing across the levels and the clock report on
-extracted layouts were not run with the change, so the routed insertion
-delay, the routed skew at the port registers and the final hold are
-unknown. The stepping B top, whose frozen check keeps the base top's clock
-tree, would have to be copied again from a new base top and signed off
-again. The leakage of the LVT clock cells, and power as a whole, were not
-measured. The variants were run on one placement, with one seed.
+Sign-off was not run on the changed top, so its verdict, its extracted
+slacks per corner, its clock check of the port registers and its power are
+unknown; the flat timing across the levels was not run either. The change
+is therefore not adopted in this release: adopting it changes the base top
+and, through its frozen copy, the stepping B top, and each needs a run that
+records its figures in ``runs/signoff.csv`` and then a run under the release
+bars, two runs of over two hours each for each top on this machine, which did not fit beside
+the release runs of the layouts of record. The leakage of the LVT clock
+cells was not measured. The variants were run on one placement, with one
+seed.
