@@ -28,9 +28,14 @@ fixed outline           slice   final       +18.6    0         9.6   --        0
 registered resets       top     final       +19.2    0         4.8   --        0      --          adaf585
 stepping B ECO          slice   final       +21.96   0         8.7   --        0      45,168      f4bcb08
 slice clock branch      top     clock tree  +22.0    0         10.0  --        --     --          8398169
+slice clock branch      top     final       +38.7    0         8.0   --        0      --          e1e6f82
+balanced B scan chains  slice   final       +16.1    0         9.6   --        0      45,168      e1e6f82
 ======================  ======  ==========  =======  ========  ====  ========  =====  ==========  ========
 
 The records of these runs are in this folder, one file for each decision.
+The two runs of e1e6f82 applied a patch kept in this folder to that
+commit (``2026-12-24-top-clock-insertion.patch``,
+``2026-12-24-stepping-b-scan-balance.patch``); neither patch is adopted.
 ``layout.png`` is written by ``flow/scripts/layout_image.tcl`` from the
 routed top of the release build (the layout of the whole run of 807cb1d,
 built again byte for byte), with the slice abstract read through
