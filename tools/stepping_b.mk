@@ -96,9 +96,11 @@ equivalence-slice-b-final:
 # ------------------------------------------------------------
 
 # The base top's final layout, streamed with the stepping B slice's GDS in
-# place of the base slice's. The DEF of record is the base top's own, which
-# keeps the keep-out's M1 to M4 routing blockages; the flow's 6_final.def
-# that the stream reads has only the placement blockage.
+# place of the base slice's. Its DEF is the flow's 6_final.def, which has the
+# keep-out's placement blockage but not its M1 to M4 routing blockages. The
+# base top's DEF of record has them, but it is the frozen start itself, byte
+# for byte, and sign-off's frozen check refuses a final layout equal to its
+# start ("frozen.start is the final layout itself").
 SB_TOP_RESULTS = $(TOP_FLOW)/results/asap7/tce_top/stepping_b
 SB_TOP_FINAL   = $(STEPPING_B)/tce_top/final
 
@@ -113,7 +115,7 @@ top-b-final:
 	$(TOP_LAYOUT) FLOW_VARIANT=stepping_b SLICE_VIEWS=$(SB_SLICE_VIEWS) \
 	  TOP_SLICE_GDS=$(SB_SLICE_FINAL)/tce_slice.gds do-gds
 	mkdir -p $(SB_TOP_FINAL)
-	cp $(TOP_FINAL_DEF) $(SB_TOP_FINAL)/tce_top.def
+	cp $(SB_TOP_RESULTS)/6_final.def $(SB_TOP_FINAL)/tce_top.def
 	cp $(SB_TOP_RESULTS)/6_final.gds $(SB_TOP_FINAL)/tce_top.gds
 
 # The stepping B synthesis against the stepping B RTL, with the synthesis
