@@ -120,10 +120,13 @@ enters the keep-out, but a router that reads this DEF is not kept out of it.
 The stepping B top sign-off folder holds a DEF from 08:25 that still has all
 five blockages, so its clock figures above are not affected.
 
-Since d0e7fbe the rule copies the base top's DEF of record, so the stepping
-B top's DEF equals the base top's byte for byte. ``make routed-top
-REVISION=b`` on that DEF then passed all 15 items, ``keepout_routing``
-among them (routing blockages on M1, M2, M3 and M4), in 35 s.
+Commit d0e7fbe made the rule copy the base top's DEF of record, so that the
+stepping B top's DEF equalled the base top's byte for byte, and ``make
+routed-top REVISION=b`` on that DEF passed all 15 items, ``keepout_routing``
+among them, in 35 s. The stepping B top's release run on d0e7fbe then failed
+its frozen check with ``frozen.start is the final layout itself``, because
+the final DEF was now the start DEF. e4825e0 returns to the flow's DEF, and
+the miss stays listed.
 
 4 Unchecked
 ===========
