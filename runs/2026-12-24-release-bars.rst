@@ -1,0 +1,93 @@
+..
+   ============================================================
+   2026-12-24-release-bars.rst
+   Release runs of the base top and the stepping B slice and top
+   ============================================================
+
+=============================================================
+Release runs of the base top and the stepping B slice and top
+=============================================================
+
+1 Runs
+======
+
+Each run below was started by hand as ``signoff run signoff/NAME.toml
+--release`` in a clean clone of the named commit, whose build folder was a
+link to this machine's build folder. That folder held the layouts that the
+earlier whole runs judged, rebuilt byte for byte by ``make layouts`` on
+b218e28. Each run had its own sign-off folder, and no run wrote into a
+folder that another run's levels check reads. The base slice's release run
+of b218e28 (``runs/2026-12-24-release.rst``) was not repeated.
+
+==============  =======  ====  ===============  ==========================================
+Run             Commit   -j    Time             Verdict
+==============  =======  ====  ===============  ==========================================
+tce_slice-b     d0e7fbe  5     20:03 to 21:54   SIGNOFF PASS under the release bars: 29
+                                                passed, record 18 of 18
+tce_top-b       d0e7fbe  5     20:03 to 23:22   SIGNOFF FAIL under the release bars: 29
+                                                passed, frozen failed (section 2)
+tce_top         d0e7fbe  5     21:54 to 01:11   SIGNOFF PASS under the release bars: 29
+                                                passed, record and goals among them
+tce_top-b       4f268ec  8     23:27, ended by  no verdict: frozen and 25 other checks had
+                               the stop         passed when the session ended (section 3)
+==============  =======  ====  ===============  ==========================================
+
+The stepping B slice's run took 1 h 50 min and its sign-off process peaked
+at 12.3 GB. The stepping B top's run took 3 h 19 min beside it, and its
+process peaked at 16.5 GB. With both runs, two flow runs of about four
+minutes and a scan simulation beside them, the machine's used memory peaked
+at 44.0 of 47 GB (sampled every 30 s).
+
+2 Stepping B top, frozen
+========================
+
+Commit d0e7fbe made the stepping B top's rule copy the base top's DEF of
+record, which has the keep-out's routing blockages on M1 to M4, in place of
+the flow's ``6_final.def``, which lacks them. The stepping B top changes only
+the slice inside, so its DEF then equalled the frozen start, the base top's
+DEF, byte for byte, and the frozen check refused the run::
+
+   ERROR frozen       0 of 1 items passed, 21 s
+           error run: frozen.start is the final layout itself
+
+Every other check passed, record with 18 of 18 figures and levels among
+them. The mutants check measured 29 of 30 and 18 of 20 (survivors: 10, the
+fill error counter's clear in its clock gate enable; controls 104, stepping
+B's ``probe_win & refill_valid`` stuck at 0 in ``u_slice2``'s bank 1
+arbiter, and 105, ``window_drop`` in ``u_slice1``'s lane 2). The
+``refill_bound`` test loads only bank 0 of slice 0, so the same rule broken
+in another slice's bank is not seen; this is listed as a weakness of the
+bench.
+
+e4825e0 returns the rule to the flow's DEF, and the missing blockages are
+listed again in ``signoff/pending`` (``routed_b_keepout_routing``). A run
+of the frozen check alone on 4f268ec then passed 8 of 8 items in 196 s.
+
+3 Stepping B top, again
+=======================
+
+The stepping B top was started again under the release bars on 4f268ec at
+23:27 with eight jobs. Once the base top's deck check had the machine's
+cores to itself, the run was lowered to the least priority, because at its
+rate (about three of 563 deck windows a minute beside the base top) it
+could not end before the session's end. When this record was written, 26 checks had passed, frozen and mutants among
+them (29 of 30, 18 of 20, the same survivors as in section 2); the deck
+check had run about 475 of its 563 windows, and levels, goals and record
+are judged at the end. Its verdict is therefore not known here.
+
+4 Figures
+=========
+
+The figures of the three runs that passed are in ``runs/release-1.0.rst``,
+which ``scripts/release_table.py`` wrote with the stepping B top marked as
+absent, since the folder of its d0e7fbe run was emptied by the run of
+4f268ec. The base top's run measured 29 of 30 mutants and 19 of 20 controls
+with the bench of eebb7e5, in place of the replay that suggested it. The
+command was::
+
+   python3 scripts/release_table.py build/signoff \
+     --run tce_slice=RELEASE_CLONE/build/signoff/tce_slice \
+     --run tce_top=build/signoff/tce_top.release \
+     --run tce_slice-b=build/signoff/tce_slice-b.release \
+     --absent "tce_top-b=release run of 4f268ec unfinished at the stop; d0e7fbe: FAIL, frozen only" \
+     --slvt runs/release-1.0-slvt.txt
