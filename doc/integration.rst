@@ -20,10 +20,12 @@ on M8 and M9. It runs on one core clock ``clk`` at 851 ps and one APB clock
 
 Two revisions are delivered, the base and stepping B. They share pins,
 outline, LEF and clock tree, and differ only inside the slices' bank arbiters
-(section 7). The base is signed off at both levels. The stepping B slice is
-signed off. The stepping B top's release run passed every check of the
-design and failed only the record check, on a row missing from the
-project's record of figures, so it is not signed off yet.
+(section 7). The base is signed off at both levels, and the stepping B
+slice is signed off, each under the release bars (base slice b218e28, base
+top and stepping B slice d0e7fbe). The stepping B top is not signed off: its
+release run on d0e7fbe passed 29 checks and failed frozen, because that
+commit made its DEF equal to the frozen start, and its run on 4f268ec, back
+on the earlier DEF, was ended unfinished.
 
 Every figure below names the run that gave it by its commit, as the runs
 table does, and all sign-off runs are of sign-off 1.6d. Figures that rest on
@@ -450,10 +452,10 @@ Slice ECO (limit 300)          --                        89 instances (37 added,
 Slice setup at SS, hold at FF  +21.98 ps, +8.7 ps        +21.96 ps, +8.7 ps
 Slice mean ``clk`` arrival,    282.3 ps                  282.5 ps
 SS
-Slice sign-off                 SIGNOFF PASS (8d9d5ee)    SIGNOFF PASS (f4bcb08)
-Top sign-off                   SIGNOFF PASS (807cb1d)    FAIL on the record check
-                                                         alone, 30 checks passed
-                                                         (f2cdc47)
+Slice sign-off                 SIGNOFF PASS (release     SIGNOFF PASS (release
+                               bars, b218e28)            bars, d0e7fbe)
+Top sign-off                   SIGNOFF PASS (release     FAIL on frozen alone, 29
+                               bars, d0e7fbe)            checks passed (d0e7fbe)
 =============================  ========================  ========================
 
 7.2 Proofs

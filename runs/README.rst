@@ -74,4 +74,9 @@ die area goal           top     placement and goal passed               e69974f
 die area goal           slice   stepping B, placement, frozen, goal     e69974f
 release                 slice   SIGNOFF PASS, 29 checks                 b218e28
 release, stepping B     top     FAIL: record, synth_cells had no row    f2cdc47
+release, stepping B     slice   SIGNOFF PASS, 29 checks                 d0e7fbe
+release                 top     SIGNOFF PASS, 29 checks                 d0e7fbe
+release, stepping B     top     FAIL: frozen, DEF equal to its start    d0e7fbe
+frozen, stepping B      top     PASS, 8 items, on the flow's DEF        4f268ec
+release, stepping B     top     ended unfinished by the stop            4f268ec
 ======================  ======  ======================================  ========
