@@ -91,3 +91,23 @@ command was::
      --run tce_slice-b=build/signoff/tce_slice-b.release \
      --absent "tce_top-b=release run of 4f268ec unfinished at the stop; d0e7fbe: FAIL, frozen only" \
      --slvt runs/release-1.0-slvt.txt
+
+5 Hand-off views
+================
+
+``make handoff THREADS=3`` ran on b9fa930 with a clean tree, with
+``SIGNOFF_OUT`` naming a folder of links to the three release runs that
+passed and to the stepping B top's unfinished run of 4f268ec, in 5 min 5 s
+beside that run. Its summary read::
+
+   base/tce_slice run tce_slice    PASS     11 files, 768 MB
+   base/tce_top   run tce_top      PASS     11 files, 431 MB
+   b/tce_slice    run tce_slice-b  PASS     11 files, 769 MB
+   b/tce_top      run tce_top-b    MISSING  11 files, 431 MB
+   handoff: b/tce_top: sign-off run tce_top-b left no readable report.json (FileNotFoundError); it did not finish
+
+Every LEF check and the Liberty checks of three levels passed. The stepping
+B top's Liberty check failed, as it must, because it compares the clock
+pin's insertion delay with a report that did not exist yet, and the rule
+exited 2. The stepping B top's views are therefore not checked in this
+build.
