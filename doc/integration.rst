@@ -22,10 +22,9 @@ Two revisions are delivered, the base and stepping B. They share pins,
 outline, LEF and clock tree, and differ only inside the slices' bank arbiters
 (section 7). The base is signed off at both levels, and the stepping B
 slice is signed off, each under the release bars (base slice b218e28, base
-top and stepping B slice d0e7fbe). The stepping B top is not signed off: its
-release run on d0e7fbe passed 29 checks and failed frozen, because that
-commit made its DEF equal to the frozen start, and its run on 4f268ec, back
-on the earlier DEF, was ended unfinished.
+top and stepping B slice d0e7fbe). The stepping B top is signed off under the
+release bars on 4f268ec; its run on d0e7fbe had failed frozen, because that
+commit made its DEF equal to the frozen start.
 
 Every figure below names the run that gave it by its commit, as the runs
 table does, and all sign-off runs are of sign-off 1.6d. Figures that rest on
@@ -454,8 +453,8 @@ Slice mean ``clk`` arrival,    282.3 ps                  282.5 ps
 SS
 Slice sign-off                 SIGNOFF PASS (release     SIGNOFF PASS (release
                                bars, b218e28)            bars, d0e7fbe)
-Top sign-off                   SIGNOFF PASS (release     FAIL on frozen alone, 29
-                               bars, d0e7fbe)            checks passed (d0e7fbe)
+Top sign-off                   SIGNOFF PASS (release     SIGNOFF PASS (release
+                               bars, d0e7fbe)            bars, 4f268ec)
 =============================  ========================  ========================
 
 7.2 Proofs

@@ -28,8 +28,8 @@ tce_top-b       d0e7fbe  5     20:03 to 23:22   SIGNOFF FAIL under the release b
                                                 passed, frozen failed (section 2)
 tce_top         d0e7fbe  5     21:54 to 01:11   SIGNOFF PASS under the release bars: 29
                                                 passed, record and goals among them
-tce_top-b       4f268ec  8     23:27, ended by  no verdict: frozen and 25 other checks had
-                               the stop         passed when the session ended (section 3)
+tce_top-b       4f268ec  8     23:27 to 01:38   SIGNOFF PASS under the release bars: 30
+                                                passed, frozen, levels and record among them
 ==============  =======  ====  ===============  ==========================================
 
 The stepping B slice's run took 1 h 50 min and its sign-off process peaked
@@ -67,30 +67,22 @@ of the frozen check alone on 4f268ec then passed 8 of 8 items in 196 s.
 =======================
 
 The stepping B top was started again under the release bars on 4f268ec at
-23:27 with eight jobs. Once the base top's deck check had the machine's
-cores to itself, the run was lowered to the least priority, because at its
-rate (about three of 563 deck windows a minute beside the base top) it
-could not end before the session's end. When this record was written, 26 checks had passed, frozen and mutants among
-them (29 of 30, 18 of 20, the same survivors as in section 2); the deck
-check had run about 475 of its 563 windows, and levels, goals and record
-are judged at the end. Its verdict is therefore not known here.
+23:27 with eight jobs, beside the base top until 01:11, and was lowered to
+the least priority once the base top's deck check ran. It ended at 01:38
+(2 h 11 min) with SIGNOFF PASS: 30 checks passed, frozen with 8 of 8 items,
+levels, goals and record among them. Its mutants check measured 29 of 30
+and 18 of 20, with the same survivors as in section 2.
 
 4 Figures
 =========
 
-The figures of the three runs that passed are in ``runs/release-1.0.rst``,
-which ``scripts/release_table.py`` wrote with the stepping B top marked as
-absent, since the folder of its d0e7fbe run was emptied by the run of
-4f268ec. The base top's run measured 29 of 30 mutants and 19 of 20 controls
+The figures of the four runs that passed are in ``runs/release-1.0.rst``,
+which ``scripts/release_table.py`` wrote from a folder of links to the four
+runs' folders (the base slice's in its clone of b218e28). The base top's run measured 29 of 30 mutants and 19 of 20 controls
 with the bench of eebb7e5, in place of the replay that suggested it. The
 command was::
 
-   python3 scripts/release_table.py build/signoff \
-     --run tce_slice=RELEASE_CLONE/build/signoff/tce_slice \
-     --run tce_top=build/signoff/tce_top.release \
-     --run tce_slice-b=build/signoff/tce_slice-b.release \
-     --absent "tce_top-b=release run of 4f268ec unfinished at the stop; d0e7fbe: FAIL, frozen only" \
-     --slvt runs/release-1.0-slvt.txt
+   python3 scripts/release_table.py RELEASE_LINKS --slvt runs/release-1.0-slvt.txt
 
 5 Hand-off views
 ================

@@ -78,5 +78,5 @@ release, stepping B     slice   SIGNOFF PASS, 29 checks                 d0e7fbe
 release                 top     SIGNOFF PASS, 29 checks                 d0e7fbe
 release, stepping B     top     FAIL: frozen, DEF equal to its start    d0e7fbe
 frozen, stepping B      top     PASS, 8 items, on the flow's DEF        4f268ec
-release, stepping B     top     ended unfinished by the stop            4f268ec
+release, stepping B     top     SIGNOFF PASS, 30 checks                 4f268ec
 ======================  ======  ======================================  ========

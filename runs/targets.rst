@@ -42,7 +42,7 @@ Top netlist against RTL             proved equal          laid-out netlist, slic
 Sign-off, base slice                SIGNOFF PASS          SIGNOFF PASS, release bars                  b218e28
 Sign-off, base top                  SIGNOFF PASS          SIGNOFF PASS, release bars                  d0e7fbe
 Sign-off, stepping B slice          SIGNOFF PASS          SIGNOFF PASS, release bars                  d0e7fbe
-Sign-off, stepping B top            SIGNOFF PASS          FAIL on frozen alone (DEF equal to start)    d0e7fbe
+Sign-off, stepping B top            SIGNOFF PASS          SIGNOFF PASS, release bars                  4f268ec
 Stepping B ECO disturbance          at most 300           89 (37 added, 32 resized, 20 moved)         d0e7fbe
 Stepping B setup, hold (SS, FF)     WNS 0, 0              +21.96 ps, +8.7 ps, slice-b release         d0e7fbe
 ==================================  ====================  ==========================================  ========
