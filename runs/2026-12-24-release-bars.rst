@@ -103,3 +103,14 @@ B top's Liberty check failed, as it must, because it compares the clock
 pin's insertion delay with a report that did not exist yet, and the rule
 exited 2. The stepping B top's views are therefore not checked in this
 build.
+
+After the stepping B top's run passed, ``make handoff THREADS=3`` ran again on
+1f93218 with a clean tree and the same folder of links, now holding four
+passed runs, in 4 min 49 s, and exited 0::
+
+   base/tce_slice run tce_slice    PASS     11 files, 768 MB
+   base/tce_top   run tce_top      PASS     11 files, 431 MB
+   b/tce_slice    run tce_slice-b  PASS     11 files, 769 MB
+   b/tce_top      run tce_top-b    PASS     11 files, 431 MB
+
+Every LEF and Liberty check passed at all four levels.
