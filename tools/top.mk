@@ -8,10 +8,6 @@ TOP_ROUTE_DEF = $(BUILD)/tce_top/route/tce_top.def
 TOP_FINAL_DEF = $(BUILD)/tce_top/final/tce_top.def
 TOP_FINAL_GDS = $(BUILD)/tce_top/final/tce_top.gds
 
-# With the tree builder's default skew limit, gated and free branches of the
-# spine landed 150 ps apart, and hold repair took twice the buffers.
-TOP_TREE_ARGS = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 40'
-
 # Arguments: stage database, DEF
 define top_def
 	mkdir -p $(dir $(2))
@@ -22,14 +18,14 @@ endef
 .PHONY: top-cts top-route top-final
 
 top-cts: top-place
-	$(TOP_LAYOUT) $(TOP_TREE_ARGS) cts
+	$(TOP_LAYOUT) cts
 	$(call top_def,4_cts.odb,$(TOP_CTS_DEF))
 
 top-route: top-cts
-	$(TOP_LAYOUT) $(TOP_TREE_ARGS) route
+	$(TOP_LAYOUT) route
 	$(call top_def,5_route.odb,$(TOP_ROUTE_DEF))
 
 top-final: top-route
-	$(TOP_LAYOUT) $(TOP_TREE_ARGS) finish
+	$(TOP_LAYOUT) finish
 	$(call top_def,6_final.odb,$(TOP_FINAL_DEF))
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_GDS)
