@@ -216,11 +216,16 @@ through a tree of 441 buffers in 23 levels that the flow's repair builds.
 The tree of ``clk`` starts at the clock pin on the west edge of the spine.
 Each slice is a sink with the clock insertion delay of its own timing view,
 so the top's registers are clocked that much after the slice clock pins,
-and the SRAM clock pins hang on the register tree. The tree's skew limit is
-40 ps, because with the tree builder's own limit the gated and free
-branches of the spine landed 150 ps apart, and hold repair took twice the
-buffers. No clock cell stands in the keep-out. The trunk to ``u_slice1``
-and ``u_slice3`` crosses over it on M6.
+and the SRAM clock pins hang on the register tree. The four slice clock
+pins are put behind one buffer before the tree is built, so that they are
+reached from the spine trunk in a branch of their own. As plain sinks they
+were reached at the bottom of the register tree, and the top's registers,
+which are balanced to them, were clocked about 70 ps later. The tree is
+built of LVT buffers from BUFx4 to BUFx24, with a BUFx24 at the root. The
+tree's skew limit is 40 ps, because with the tree builder's own limit the
+gated and free branches of the spine landed 150 ps apart, and hold repair
+took twice the buffers. No clock cell stands in the keep-out. The trunk to
+``u_slice1`` and ``u_slice3`` crosses over it on M6.
 
 The port delays count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built, and timing is repaired

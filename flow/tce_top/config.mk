@@ -107,6 +107,16 @@ export TOP_STAGE_SPAN        = 200
 # Clock tree and repair
 # ------------------------------------------------------------
 
+# With the tree builder's default skew limit, gated and free branches of the
+# spine landed 150 ps apart, and hold repair took twice the buffers. Its own
+# choice of cells put RVT BUFx5 and BUFx8 on the trunk, 310 ps from the port
+# to the middle of the spine at SS, where LVT cells up to BUFx24 take 190.
+export PRE_CTS_TCL            = $(SCRIPTS)/top_slice_clock.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                                -root_buf BUFx24_ASAP7_75t_L \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                           BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPTS)/top_clock_repair.tcl
 export TOP_TIMING_SDC         = $(PROJECT)/constraints/tce_top_flow.sdc
