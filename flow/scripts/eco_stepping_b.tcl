@@ -23,9 +23,12 @@
 # becomes the four-input gate of the same drive and flavour in place, so the
 # request path gains no stage, and the register's own output is the fourth
 # input, through an inverter beside each OR gate. The register stands at the middle of the bank's four decode gates,
-# on the clock leaf of the nearest register there, and goes into that
-# register's scan chain just ahead of it. Only the new and changed cells are
-# legalised; every other cell is locked.
+# on the clock leaf of the nearest register there. The eight registers join
+# the eight scan chains, one each, so that the chains stay balanced: each
+# goes just ahead of the nearest register of its chain, up to 110 um away,
+# with a buffer at each end of the scan wires, so that no functional net
+# carries them. Only the new and changed cells are legalised; every other cell
+# is locked.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -101,6 +104,72 @@ proc eco_distance {a b} {
 }
 
 # ------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------
+
+# The scan flop or scan input port that drives a net, through the buffers
+# and inverters that hold repair put on the chain
+proc eco_scan_driver {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco_stepping_b: scan net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return [list flop $inst]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "eco_stepping_b: scan net [$net getName] is driven by [$inst getName], not a buffer"
+    }
+    set net [lindex $inputs 0]
+  }
+}
+
+# The chain of every scan flop, walked from each scan input port
+set scan_next [dict create]
+set scan_heads [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [eco_scan_driver [[$inst findITerm SI] getNet]] kind from
+  if {$kind eq "port"} {
+    if {![regexp {^scan_in\[(\d+)\]$} $from -> chain]} {
+      error "eco_stepping_b: [$inst getName] takes its scan input from $from"
+    }
+    dict set scan_heads $chain $inst
+  } else {
+    dict set scan_next [$from getName] $inst
+  }
+}
+set scan_chain [dict create]
+dict for {chain inst} $scan_heads {
+  set length 0
+  while {$inst ne ""} {
+    dict set scan_chain [$inst getName] $chain
+    incr length
+    set inst [expr {[dict exists $scan_next [$inst getName]] ? [dict get $scan_next [$inst getName]] : ""}]
+  }
+  puts "eco_stepping_b: scan chain $chain, $length flops"
+}
+if {[dict size $scan_heads] != $banks} {
+  error "eco_stepping_b: [dict size $scan_heads] scan chains, not one a bank"
+}
+set chains_free [lsort -integer [dict keys $scan_heads]]
+
+# ------------------------------------------------------------
 # Lock the base
 # ------------------------------------------------------------
 
@@ -157,7 +226,27 @@ foreach bank [lsort -integer [array names eco_owes_qn]] {
   }
   set clock   [[$neighbour findITerm CLK] getNet]
   set scan_en [[$neighbour findITerm SE] getNet]
-  set scan_in [[$neighbour findITerm SI] getNet]
+
+  # The nearest register of a chain that has no new register yet, which
+  # the new register goes ahead of in that chain
+  set scan_neighbour ""
+  set best ""
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $scan_chain $name] || [dict get $scan_chain $name] ni $chains_free} {
+      continue
+    }
+    set distance [eco_distance [$inst getLocation] [list $x $y]]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set scan_neighbour $inst
+    }
+  }
+  set chain [dict get $scan_chain [$scan_neighbour getName]]
+  set chains_free [lsearch -all -inline -not -exact $chains_free $chain]
+  set scan_in [[$scan_neighbour findITerm SI] getNet]
+  puts [format "eco_stepping_b: bank %d joins scan chain %d ahead of %s, %.1f um away" \
+          $bank $chain [$scan_neighbour getName] [expr {$best / 1000.0}]]
 
   # The complement of the reset whose driver lies nearest the probe win
   set win_driver [[$probe_win getFirstOutput] getInst]
@@ -184,15 +273,30 @@ foreach bank [lsort -integer [array names eco_owes_qn]] {
   set waiting [eco_new_net ${prefix}eco_waiting]
   set next    [eco_new_net ${prefix}eco_next]
 
-  # The register, ahead of its neighbour in the scan chain
+  # The register, ahead of its scan neighbour, which may stand 110 um away.
+  # A buffer beside the neighbour takes the neighbour's scan input to the
+  # register, and a buffer beside the register drives the neighbour's scan
+  # input, so that neither the previous register's output nor the request
+  # decodes carry the long wires.
+  lassign [$scan_neighbour getLocation] nx ny
+  set scan_far [eco_new_net ${prefix}eco_scan_in]
+  set gate [eco_new_inst BUFx2_ASAP7_75t_R ${prefix}eco_scan_in_buf $nx $ny]
+  eco_connect $gate A $scan_in
+  eco_connect $gate Y $scan_far
+  incr added
   set flag [eco_new_inst SDFHx4_ASAP7_75t_R ${prefix}refill_turn\$_SDFF_PP0_ $x $y]
   eco_connect $flag CLK $clock
   eco_connect $flag SE  $scan_en
-  eco_connect $flag SI  $scan_in
+  eco_connect $flag SI  $scan_far
   eco_connect $flag D   $next
   eco_connect $flag QN  $turn_n
-  [$neighbour findITerm SI] disconnect
-  eco_connect $neighbour SI $turn_n
+  incr added
+  set scan_out [eco_new_net ${prefix}eco_scan]
+  set gate [eco_new_inst BUFx2_ASAP7_75t_R ${prefix}eco_scan_buf $x $y]
+  eco_connect $gate A $turn_n
+  eco_connect $gate Y $scan_out
+  [$scan_neighbour findITerm SI] disconnect
+  eco_connect $scan_neighbour SI $scan_out
   incr added
 
   # Next state: rst_n & refill_valid & probe_win', from the stored complements
