@@ -193,11 +193,12 @@ ci:
 # safe under make -j, so the two middle builds run as background jobs.
 LAYOUT_THREADS ?= 8
 ECO_THREADS    ?= 4
-SIGNOFF_JOBS   ?= 6
+SIGNOFF_JOBS   ?= 7
 SIGNOFF_FLAGS  ?=
 SIGNOFF_LOGS    = $(BUILD)/logs/signoff
 
-.PHONY: layouts signoff-runs own-checks own-checks-b \
+.PHONY: layouts signoff-runs own-checks own-checks-b own-layout-checks own-layout-checks-b \
+        own-run-checks own-run-checks-b \
         signoff-tce_slice signoff-tce_top signoff-tce_slice-b signoff-tce_top-b
 
 layouts:
@@ -208,34 +209,50 @@ layouts:
 	$(MAKE) top-b-final THREADS=$(LAYOUT_THREADS)
 
 # Whole sign-off runs, each top once its own slice has passed, since the
-# top's levels check reads that run. Two slice runs side by side ran out of
-# memory (each holds about 9 GB beside its checks), so the stepping B slice
-# waits for the base slice and runs beside the base top.
+# top's power and levels checks read that run. The two slices run side by
+# side, and so do the two tops. Two slice runs started together ran out of
+# memory in their first 15 minutes, where each builds its gate-level models
+# and times five mode and corner pairs beside a sign-off process of about
+# 9 GB, so the stepping B slice starts SIGNOFF_STAGGER minutes later.
+SIGNOFF_STAGGER ?= 20
+
 signoff-runs: signoff-tce_top signoff-tce_top-b
 
-signoff-tce_top:     signoff-tce_slice
-signoff-tce_slice-b: signoff-tce_slice
-signoff-tce_top-b:   signoff-tce_slice-b
+signoff-tce_top:   signoff-tce_slice
+signoff-tce_top-b: signoff-tce_slice-b
 
 signoff-tce_slice signoff-tce_top signoff-tce_slice-b signoff-tce_top-b:
 	mkdir -p $(SIGNOFF_LOGS)
+	$(if $(filter signoff-tce_slice-b,$@),sleep $$(( $(SIGNOFF_STAGGER) * 60 )))
 	config=signoff/$(subst -b,_b,$(patsubst signoff-%,%,$@)).toml; \
 	  $(SIGNOFF) $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(patsubst signoff-%,%,$@) \
 	  > $(SIGNOFF_LOGS)/$(patsubst signoff-%,%,$@).log 2>&1; \
 	  status=$$?; tail -n 3 $(SIGNOFF_LOGS)/$(patsubst signoff-%,%,$@).log; exit $$status
 
-# The project's own checks of both revisions on the runs' databases
-own-checks:
-	$(MAKE) flat-timing flat-timing-fault clock-report scan check-floorplan equivalence-slice-final
-	$(MAKE) equivalence-top-final equivalence-top-final-fault
-	$(MAKE) check-routed check-routed-faults
+# The project's own checks of both revisions. Those that read only the
+# layouts run beside the sign-off runs on two threads, and those that read
+# the runs' netlists and extraction (flat timing and the clock trees) after.
+OWN_THREADS ?= 2
 
-own-checks-b:
-	$(MAKE) flat-timing flat-timing-fault clock-report REVISION=b
+own-layout-checks:
+	$(MAKE) scan check-floorplan equivalence-slice-final THREADS=$(OWN_THREADS)
+	$(MAKE) equivalence-top-final equivalence-top-final-fault THREADS=$(OWN_THREADS)
+	$(MAKE) -k routed-slice routed-top routed-cells check-routed-faults
+
+own-layout-checks-b:
 	$(MAKE) scan SCAN_BUILD=$(BUILD)/scan-sim-b SCAN_SLICE_DEF=$(BUILD)/stepping_b/tce_slice/final/tce_slice.def \
 	  SCAN_TOP_DEF=$(BUILD)/stepping_b/tce_top/final/tce_top.def
-	$(MAKE) equivalence-slice-b equivalence-slice-b-fault
-	$(MAKE) check-routed REVISION=b
+	$(MAKE) equivalence-slice-b equivalence-slice-b-fault THREADS=$(OWN_THREADS)
+	$(MAKE) -k routed-slice routed-top routed-cells REVISION=b
+
+own-run-checks:
+	$(MAKE) -k flat-timing flat-timing-fault routed-clocks
+
+own-run-checks-b:
+	$(MAKE) -k flat-timing flat-timing-fault routed-clocks REVISION=b
+
+own-checks:   own-layout-checks own-run-checks
+own-checks-b: own-layout-checks-b own-run-checks-b
 
 # Everything from a clean checkout, with its wall time. SIGNOFF_FLAGS=--release
 # gives the release bars, which compare the figures with runs/signoff.csv, so
@@ -244,8 +261,9 @@ signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	date -u +%s > $(SIGNOFF_LOGS)/start
 	$(MAKE) layouts
-	$(MAKE) -j 4 -k signoff-runs; status=$$?; \
-	  $(MAKE) -k own-checks own-checks-b || status=1; \
+	$(MAKE) -j 4 -k signoff-runs own-layout-checks own-layout-checks-b > $(SIGNOFF_LOGS)/runs.log 2>&1; \
+	  status=$$?; tail -n 40 $(SIGNOFF_LOGS)/runs.log; \
+	  $(MAKE) -k own-run-checks own-run-checks-b || status=1; \
 	  end=$$(date -u +%s); start=$$(cat $(SIGNOFF_LOGS)/start); \
 	  echo "signoff: wall time $$(( (end - start) / 60 )) min, exit $$status" | tee $(SIGNOFF_LOGS)/wall_time; \
 	  exit $$status
