@@ -44,9 +44,8 @@ is also a functional net, to the new register: one lane's path through
 setup by 16.8 ps (TNS -31.1 ps). With the buffers, no functional net carries
 the scan wires.
 
-The change is kept as ``runs/2026-12-24-stepping-b-scan-balance.patch``, a
-patch of ``flow/scripts/eco_stepping_b.tcl``, and is not applied: the
-stepping B slice of record is the one that sign-off judged.
+The change was first kept as a patch of ``flow/scripts/eco_stepping_b.tcl``
+beside this record, and applied in commit fbec4bf (section 5).
 
 3 Results
 =========
@@ -87,3 +86,21 @@ Adopting the change needs a new stepping B slice and top, a run of each
 that records its figures in ``runs/signoff.csv`` (the ECO instance count
 changes from 89), and then a run of each under the release bars. The
 stepping B top was not rebuilt with the balanced slice.
+
+5 Adopted
+=========
+
+Commit fbec4bf puts the change into ``flow/scripts/eco_stepping_b.tcl``.
+``make layouts`` on 7e76ba7 built the stepping B slice from the rebuilt base
+slice with the same result as section 3 (53 cells added, 32 widened, banks
+on chains 3, 4, 2, 1, 5, 0, 6 and 7 at the same distances). The own checks
+of that build (``make own-layout-checks-b``) gave the following lines.
+
+::
+
+   PASS  scan_balance  lengths 3501, 3502, 3501, 3502, 3502, 3501, 3502, 3502
+   PASS  scan_cover  28013 of 28013 scan flops on a chain
+   scan: PASS in 18 s  SCAN PASS: 8 chains, longest 3502 flops
+
+The figures of sign-off on the adopted slice are in the runs table and in
+the record of the whole sign-off run that followed.

@@ -152,10 +152,8 @@ widened the base's spread by about 20 ps, so this margin is the main risk of
 the change. The 32 slew misses at the input port buffers that the placement
 estimate shows at SS are the same in the base and in the variant.
 
-The change is written as a patch of the top flow,
-``runs/2026-12-24-top-clock-insertion.patch``, which is kept beside this
-record and is not applied: the top's layout of record is the one signed off.
-It adds
+The change was first kept as a patch of the top flow beside this record,
+and was applied in commits d92662b and 990f377 (section 6). It adds
 ``flow/scripts/top_slice_clock.tcl`` as the hook before the tree, moves the
 tree options into ``flow/tce_top/config.mk`` with the LVT list and root
 buffer, takes the old options out of the tool make include, and describes
@@ -220,3 +218,14 @@ bars, two runs of over two hours each for each top on this machine, which did no
 the release runs of the layouts of record. The leakage of the LVT clock
 cells was not measured. The variants were run on one placement, with one
 seed.
+
+6 Adopted
+=========
+
+Commits d92662b and 990f377 apply the change. ``make layouts`` on 7e76ba7
+built the top from its placement again, and the final report gave the same
+slacks as section 4 (setup +38.69 ps, TNS 0). The floorplan targets of the
+routed top pass (``make own-layout-checks``). Sign-off of the adopted top
+and of the stepping B top built from it is recorded in the runs table and in
+the record of the whole sign-off run that followed, which also gives the
+spread of the port registers at SS that section 3 named as the main risk.

@@ -33,9 +33,8 @@ balanced B scan chains  slice   final       +16.1    0         9.6   --        0
 ======================  ======  ==========  =======  ========  ====  ========  =====  ==========  ========
 
 The records of these runs are in this folder, one file for each decision.
-The two runs of e1e6f82 applied a patch kept in this folder to that
-commit (``2026-12-24-top-clock-insertion.patch``,
-``2026-12-24-stepping-b-scan-balance.patch``); neither patch is adopted.
+The two runs of e1e6f82 applied a patch to that commit. Both changes were
+adopted in 990f377 (the top's tree) and fbec4bf (the stepping B chains).
 ``layout.png`` is written by ``flow/scripts/layout_image.tcl`` from the
 routed top of the release build (the layout of the whole run of 807cb1d,
 built again byte for byte), with the slice abstract read through
