@@ -78,4 +78,6 @@ release                 top     SIGNOFF PASS, 29 checks                 d0e7fbe
 release, stepping B     top     FAIL: frozen, DEF equal to its start    d0e7fbe
 frozen, stepping B      top     PASS, 8 items, on the flow's DEF        4f268ec
 release, stepping B     top     SIGNOFF PASS, 30 checks                 4f268ec
+refill bound, B banks   top     PASS: design, bench, on the work tree   5a2405f
+refill bound, B banks   slice   PASS: design, bench, on the work tree   5a2405f
 ======================  ======  ======================================  ========

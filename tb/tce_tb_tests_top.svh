@@ -175,24 +175,86 @@
     endtask
 
     // ----------------------------------------------------------
-    // Fill words against probes on one bank
+    // Fill words against probes on each bank
     // ----------------------------------------------------------
+
+    localparam int REFILL_SHORT    = 256;
+    localparam int REFILL_SEARCHES = 4;
+    localparam int REFILL_FIRST    = 200;
+    localparam int REFILL_BEATS    = 32;
+    localparam int REFILL_PERIOD   = 18;
 
     // Cycle of each R handshake while recording
     int  beat_cycles [$];
     bit  recording;
 
-    task record_beats();
-      beat_cycles.delete();
-      recording = 1'b1;
+    // Bank probed by each slice's searches while probing
+    int  probe_bank [SLICES];
+    bit  probing;
+
+    // Middle word of search q on a bank. The long list is this word and its two
+    // neighbours, and the short IDs lie within it, so every probe reads this bank.
+    function int refill_word(input int bank, input int q);
+      return 8 * (q + 1) + bank;
+    endfunction
+
+    // Eleven of the sixteen IDs from the first ID of each middle word, as in the timing store
+    function void stage_refill_searches(input int slice);
+      logic [31:0] first;
+      int          list;
+      int          index;
+
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int q = 0; q < REFILL_SEARCHES; q++) begin
+          list  = REFILL_SHORT + 11 * (REFILL_SEARCHES * bank + q);
+          first = 32'd3 + 32'(20 * refill_word(bank, q));
+          index = 0;
+          for (int step = 0; step < 16; step++) begin
+            if ((step * 7 + bank + q) % 16 < 11) begin
+              stage[slice][list + index] = first + 32'(step);
+              index++;
+            end
+          end
+        end
+      end
+    endfunction
+
+    function logic [127:0] refill_search(input int slice, input int bank, input int q);
+      return range_task(slice, REFILL_SHORT + 11 * (REFILL_SEARCHES * bank + q), 11,
+                        4 * (refill_word(bank, q) - 1), 12);
+    endfunction
+
+    // One search a slice every REFILL_PERIOD cycles while probing. With four lanes on
+    // one bank a slice finishes a search about every 23 cycles, so the period keeps
+    // every lane busy, and the backlog of a round drains in about 300 cycles.
+    task start_probes();
+      probing = 1'b1;
+      fork
+        begin
+          int number;
+          number = 0;
+          while (probing) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+              task_driver.push(refill_search(slice, probe_bank[slice], number % REFILL_SEARCHES));
+            end
+            number++;
+            wait_clk(REFILL_PERIOD);
+          end
+        end
+      join_none
+    endtask
+
+    // One monitor for the whole run, which keeps the R handshakes while recording
+    task watch_beats();
+      recording = 1'b0;
       fork
         begin
           int edges;
           edges = 0;
-          while (recording) begin
+          forever begin
             @(posedge vif.clk);
             edges++;
-            if (vif.axi_rvalid && vif.axi_rready) begin
+            if (recording && vif.axi_rvalid && vif.axi_rready) begin
               beat_cycles.push_back(edges);
             end
           end
@@ -212,13 +274,34 @@
       return span;
     endfunction
 
-    // The same 64-beat fill into slice 0, first alone and then while every lane probes
-    // bank 0. A probe may delay a fill word by one cycle at most, so the credit of a
-    // beat, and the span of four beats on R, may grow by one cycle.
+    // The same beats go into every slice from one image address, so that only
+    // FILL_DEST and FILL_CTRL are written for each fill
+    task measure_fill(input int slice, output int span);
+      int delivered;
+
+      delivered = axi.beats_delivered;
+      beat_cycles.delete();
+      recording = 1'b1;
+      fill(slice, REFILL_FIRST, REFILL_BEATS, image_address(0, REFILL_FIRST, 14), 1'b0);
+      while (axi.beats_delivered - delivered < REFILL_BEATS) begin
+        wait_clk(1);
+      end
+      wait_fill_done();
+      recording = 1'b0;
+      span = credit_span();
+    endtask
+
+    // A 32-beat fill into each slice, first alone and then while the four lanes of
+    // that slice search lists whose probes all fall on one bank. Each of the eight
+    // rounds gives every slice another bank, so every bank of every slice is probed
+    // in one fill. A probe may delay a fill word by one cycle at most, so the credit
+    // of a beat, and the span of four beats on R, may grow by one cycle. A span that
+    // does not grow shows that the probes met no fill word, and the bank went untested.
     task test_refill_bound();
       string stepping;
-      int    span_free;
-      int    span_probed;
+      int    span_free [SLICES];
+      int    span_probed [SLICES][8];
+      string spans;
 
       if (!$value$plusargs("stepping=%s", stepping) || stepping != "b") begin
         fail("refill_bound checks the stepping B bound and needs +stepping=b");
@@ -227,36 +310,51 @@
       power_on_reset();
       start_checks();
       start_engine();
+      watch_beats();
 
-      // Long lists of searches 32 to 63, then their short lists
-      stage_timing_store(0);
-      fill(0, 64, 72, image_address(0, 64, 14));
-      fill(0, 400, 32, image_address(0, 400, 14));
+      // Search lists in beats 0 to 37
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stage_timing_store(slice);
+        stage_refill_searches(slice);
+        fill(slice, 0, 38, image_address(0, 0, 14));
+      end
       wait_init();
       next_vertex = 0;
 
-      record_beats();
-      fill(0, 200, 64, image_address(0, 200, 14));
-      recording = 1'b0;
-      span_free = credit_span();
-
-      // Every probe of these searches falls on bank 0, and bank 0 owes a word every second beat
-      reg_write(REG_GALLOP_RATIO, 32'd1);
-      for (int number = 0; number < 48; number++) begin
-        task_driver.push(search_task(0, 32 + number % 32));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        measure_fill(slice, span_free[slice]);
       end
-      wait_clk(100);
-      record_beats();
-      fill(0, 200, 64, image_address(0, 200, 14));
-      recording = 1'b0;
-      span_probed = credit_span();
-      wait_tasks_done();
+
+      reg_write(REG_GALLOP_RATIO, 32'd1);
+      for (int round = 0; round < 8; round++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          probe_bank[slice] = (round + slice) % 8;
+        end
+        start_probes();
+        for (int slice = 0; slice < SLICES; slice++) begin
+          measure_fill(slice, span_probed[slice][probe_bank[slice]]);
+        end
+        probing = 1'b0;
+        wait_tasks_done();
+      end
       reg_write(REG_GALLOP_RATIO, 32'd0);
       check_counters();
 
-      $display("NOTE four beats on R span %0d cycles alone and %0d under probes", span_free, span_probed);
-      if (span_probed > span_free + 1) begin
-        fail($sformatf("four fill beats spanned %0d cycles under probes on their bank, above %0d alone plus 1",
-                       span_probed, span_free));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        spans = "";
+        for (int bank = 0; bank < 8; bank++) begin
+          spans = {spans, $sformatf(" %0d", span_probed[slice][bank])};
+        end
+        $display("NOTE slice %0d: four beats on R span %0d cycles alone and%s under probes on banks 0 to 7",
+                 slice, span_free[slice], spans);
+        for (int bank = 0; bank < 8; bank++) begin
+          if (span_probed[slice][bank] > span_free[slice] + 1) begin
+            fail($sformatf("slice %0d: four fill beats spanned %0d cycles under probes on bank %0d, above %0d alone plus 1",
+                           slice, span_probed[slice][bank], bank, span_free[slice]));
+          end else if (span_probed[slice][bank] <= span_free[slice]) begin
+            fail($sformatf("slice %0d: no fill word waited for a probe on bank %0d, so the bound went untested",
+                           slice, bank));
+          end
+        end
       end
     endtask
