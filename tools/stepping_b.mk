@@ -96,11 +96,9 @@ equivalence-slice-b-final:
 # ------------------------------------------------------------
 
 # The base top's final layout, streamed with the stepping B slice's GDS in
-# place of the base slice's. Its DEF is the flow's 6_final.def, which has the
-# keep-out's placement blockage but not its M1 to M4 routing blockages. The
-# base top's DEF of record has them, but it is the frozen start itself, byte
-# for byte, and sign-off's frozen check refuses a final layout equal to its
-# start ("frozen.start is the final layout itself").
+# place of the base slice's. Its DEF is the base top's DEF of record, which
+# keeps the keep-out's M1 to M4 routing blockages that the flow's 6_final.def
+# lacks.
 SB_TOP_RESULTS = $(TOP_FLOW)/results/asap7/tce_top/stepping_b
 SB_TOP_FINAL   = $(STEPPING_B)/tce_top/final
 
@@ -115,7 +113,7 @@ top-b-final:
 	$(TOP_LAYOUT) FLOW_VARIANT=stepping_b SLICE_VIEWS=$(SB_SLICE_VIEWS) \
 	  TOP_SLICE_GDS=$(SB_SLICE_FINAL)/tce_slice.gds do-gds
 	mkdir -p $(SB_TOP_FINAL)
-	cp $(SB_TOP_RESULTS)/6_final.def $(SB_TOP_FINAL)/tce_top.def
+	cp $(TOP_FINAL_DEF) $(SB_TOP_FINAL)/tce_top.def
 	cp $(SB_TOP_RESULTS)/6_final.gds $(SB_TOP_FINAL)/tce_top.gds
 
 # The stepping B synthesis against the stepping B RTL, with the synthesis
