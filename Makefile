@@ -210,11 +210,15 @@ layouts:
 
 # Whole sign-off runs, each top once its own slice has passed, since the
 # top's power and levels checks read that run. The two slices run side by
-# side, and so do the two tops. Two slice runs started together ran out of
-# memory in their first 15 minutes, where each builds its gate-level models
-# and times five mode and corner pairs beside a sign-off process of about
-# 9 GB, so the stepping B slice starts SIGNOFF_STAGGER minutes later.
-SIGNOFF_STAGGER ?= 20
+# side, and so do the two tops. Each slice run builds its gate-level models
+# and times five mode and corner pairs in its first half hour, beside a
+# sign-off process of 9 to 11 GB. Started 20 minutes apart with seven jobs
+# each, the two slices reached the machine's 47 GB and the stepping B run was
+# killed. Started 36 minutes apart, the stepping B run with four jobs, they
+# peaked at 42 GB, so the stepping B slice waits SIGNOFF_STAGGER minutes and
+# runs with SIGNOFF_B_SLICE_JOBS.
+SIGNOFF_STAGGER      ?= 36
+SIGNOFF_B_SLICE_JOBS ?= 4
 
 signoff-runs: signoff-tce_top signoff-tce_top-b
 
@@ -225,7 +229,7 @@ signoff-tce_slice signoff-tce_top signoff-tce_slice-b signoff-tce_top-b:
 	mkdir -p $(SIGNOFF_LOGS)
 	$(if $(filter signoff-tce_slice-b,$@),sleep $$(( $(SIGNOFF_STAGGER) * 60 )))
 	config=signoff/$(subst -b,_b,$(patsubst signoff-%,%,$@)).toml; \
-	  $(SIGNOFF) $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(patsubst signoff-%,%,$@) \
+	  $(SIGNOFF) $$config -j $(if $(filter signoff-tce_slice-b,$@),$(SIGNOFF_B_SLICE_JOBS),$(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(patsubst signoff-%,%,$@) \
 	  > $(SIGNOFF_LOGS)/$(patsubst signoff-%,%,$@).log 2>&1; \
 	  status=$$?; tail -n 3 $(SIGNOFF_LOGS)/$(patsubst signoff-%,%,$@).log; exit $$status
 
