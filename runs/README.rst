@@ -40,8 +40,11 @@ routed top of the release build (the layout of the whole run of 807cb1d,
 built again byte for byte), with the slice abstract read through
 ``LAYOUT_LEFS``, and reduced to 640 pixels wide and 64 colours by ImageMagick's
 ``convert``. ``signoff.csv`` is written by the sign-off command's
-``--record`` option from the runs of section 2 and is compared by its record
-check.
+``--record`` option from the runs of section 2 (since 2026-12-25 from the
+adopted runs of 7e76ba7 and f43876d) and is compared by its record check.
+``2026-12-25-adopted-table.rst`` is written by ``scripts/release_table.py``
+from those runs' reports, with ``2026-12-25-adopted-slvt.txt`` from ``make
+check-routed``.
 
 2 Sign-off runs
 ===============
@@ -80,4 +83,10 @@ frozen, stepping B      top     PASS, 8 items, on the flow's DEF        4f268ec
 release, stepping B     top     SIGNOFF PASS, 30 checks                 4f268ec
 refill bound, B banks   top     PASS: design, bench, on the work tree   5a2405f
 refill bound, B banks   slice   PASS: design, bench, on the work tree   5a2405f
+adopted, record         slice   SIGNOFF PASS, 27 checks                 7e76ba7
+adopted, record         slice   stepping B, ended by out-of-memory      7e76ba7
+adopted, record         slice   stepping B, SIGNOFF PASS, 28 checks     7e76ba7
+adopted, record         top     SIGNOFF PASS, 28 checks                 7e76ba7
+adopted, figure checks  top     stepping B, PARTIAL, 11 checks passed   f43876d
+adopted, mutants        top     stepping B, 29 of 30, 19 of 20          f43876d
 ======================  ======  ======================================  ========
