@@ -199,6 +199,24 @@ alone, f2cdc47). Their
 these figures, and the sign-off mean arrival of stepping B is open
 (section 9).
 
+The current layouts, which are not yet released, have the top's clock tree
+of LVT buffers with a branch of its own for the slice clock pins. Views of
+the base top built in the same way from its whole run on 7e76ba7 give the
+figures in the following table, in ps at 0 ps transition, with sign-off's
+mean arrival in parentheses. With them the die's tree supplies about 228 ps
+less of the engine's ``clk`` at SS than with release 1.0.
+
+===========  ======================  ======================
+Corner       ``clk``                 ``pclk``
+===========  ======================  ======================
+slow         493.1 to 572.7 (537.6)  105.7 to 114.2 (130.9)
+typical      378.5 to 447.6 (415.7)  80.5 to 87.0 (97.1)
+fast         309.4 to 377.5 (346.3)  66.4 to 71.7 (78.1)
+===========  ======================  ======================
+
+The ``pclk`` means lie 9 to 21 ps above these views, because the views are
+written without a driving cell and the tree's BUFx24 root loads the pin.
+
 2.3 The die's clock tree
 ------------------------
 
@@ -422,8 +440,10 @@ The scan ports are given a fifth of their clock period outside the engine
 at the top (807cb1d), and +7,507.6 ps setup at SS in the slice (8d9d5ee).
 The project's scan shift simulation passes every chain of the routed slice
 and top (503f1d8). The stepping B slice places its eight new flops into
-existing chains, so its slice chains hold eight more flops in all. Their
-lengths and a shift run of the stepping B chains are open.
+existing chains. In release 1.0 all eight join chain 3 (3,509 flops). In
+the current layouts each chain takes one (fbec4bf), so the stepping B
+chains hold 3,501 or 3,502 flops, and the longest takes 3,502 shift cycles.
+The scan shift simulation passes all of them (7e76ba7).
 
 7 Stepping B
 ============
