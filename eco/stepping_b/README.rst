@@ -90,8 +90,10 @@ the flow variant ``stepping_b`` beside the base, which it never changes:
    It fails unless each bank and lane has exactly one such decode gate.
 #. ``flow/scripts/eco_stepping_b.tcl`` locks every base cell, adds each
    bank's ``refill_turn`` register (a scan flop on the clock leaf of the
-   nearest register to the bank's decode gates, placed into that register's
-   scan chain just ahead of it) and its next-state gates, widens each decode
+   nearest register to the bank's decode gates, placed into a scan chain
+   of its own, one bank to each of the eight chains, just ahead of that
+   chain's nearest register, with a buffer at each end of the scan wires)
+   and its next-state gates, widens each decode
    gate by one input for the register's output, moves the arbiter's loads of
    the refill flag to ``refill_valid | refill_turn``, legalises the new and
    widened cells alone and routes the changed nets again.
