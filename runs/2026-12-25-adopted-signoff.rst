@@ -45,7 +45,10 @@ routing blockages (a67f653, f6e76e8). The first run renewed the top-b row of
 ``runs/signoff.csv`` from the checks that give its figures, and the second
 measured the mutants. Coverage, gate-level simulation, DRC, LVS, IR drop and
 the constraint audit of clocks and modes were not run on the stepping B top
-in this layout, so it has no verdict.
+in this layout, so it has no verdict. A third run of the layout checks (drc,
+lvs, ir, grid, macros and antenna, 14 jobs) started at 06:55. It was stopped
+at 07:23, with grid and macros passed and the deck's windows just started,
+because it would not have ended inside the session.
 
 2 Figures
 =========

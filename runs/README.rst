@@ -89,4 +89,5 @@ adopted, record         slice   stepping B, SIGNOFF PASS, 28 checks     7e76ba7
 adopted, record         top     SIGNOFF PASS, 28 checks                 7e76ba7
 adopted, figure checks  top     stepping B, PARTIAL, 11 checks passed   f43876d
 adopted, mutants        top     stepping B, 29 of 30, 19 of 20          f43876d
+adopted, layout checks  top     stepping B, stopped in drc              f43876d
 ======================  ======  ======================================  ========
