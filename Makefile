@@ -38,6 +38,7 @@ help:
 	@echo "make check-routed     floorplan targets, SLVT share and clocks of the final layouts"
 	@echo "make handoff          hand-off views of both levels and revisions, with a manifest"
 	@echo "make equivalence-top-final  laid-out top netlist proved equal to its RTL, slices as boxes"
+	@echo "make layout-picture   picture of the routed top for the README"
 
 # ------------------------------------------------------------
 # Function
@@ -290,3 +291,24 @@ handoff:
 # Each view check must refuse its kept bad input
 handoff-faults:
 	bash scripts/check_handoff_faults.sh
+
+# ------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------
+
+# The routed top is drawn off screen, then reduced to 640 pixels and 64
+# colours for the README.
+LAYOUT_PICTURE ?= $(PROJECT)/runs/layout.png
+PICTURE_DIR     = $(BUILD)/picture
+
+.PHONY: layout-picture
+layout-picture:
+	mkdir -p $(PICTURE_DIR)
+	rm -f $(PICTURE_DIR)/tce_top.png
+	cd $(PROJECT) && QT_QPA_PLATFORM=offscreen LAYOUT_MACROS="fakeram7_2048x39 fakeram_256x64" \
+	  LAYOUT_LEFS=$(BUILD)/tce_slice/views/tce_slice.lef LAYOUT_DEF=$(BUILD)/tce_top/final/tce_top.def \
+	  LAYOUT_IMAGE=$(PICTURE_DIR)/tce_top.png LAYOUT_WIDTH=1280 \
+	  $(CHECK) flow/scripts/layout_image.tcl > $(PICTURE_DIR)/layout.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/layout.log; exit 1; }
+	test -s $(PICTURE_DIR)/tce_top.png || { tail -20 $(PICTURE_DIR)/layout.log; exit 1; }
+	convert $(PICTURE_DIR)/tce_top.png -resize 640x -colors 64 $(LAYOUT_PICTURE)

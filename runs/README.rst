@@ -35,11 +35,11 @@ balanced B scan chains  slice   final       +16.1    0         9.6   --        0
 The records of these runs are in this folder, one file for each decision.
 The two runs of e1e6f82 applied a patch to that commit. Both changes were
 adopted in 990f377 (the top's tree) and fbec4bf (the stepping B chains).
-``layout.png`` is written by ``flow/scripts/layout_image.tcl`` from the
-routed top of the release build (the layout of the whole run of 807cb1d,
-built again byte for byte), with the slice abstract read through
-``LAYOUT_LEFS``, and reduced to 640 pixels wide and 64 colours by ImageMagick's
-``convert``. ``signoff.csv`` is written by the sign-off command's
+``layout.png`` is drawn by ``make layout-picture`` from the routed top of
+the clean build of 8f65b15 (the build of the release run), with the slice
+abstract read through ``LAYOUT_LEFS``. ``flow/scripts/layout_image.tcl``
+draws it off screen at 1,280 pixels, and ImageMagick's ``convert`` reduces it
+to 640 pixels and 64 colours. ``signoff.csv`` is written by the sign-off command's
 ``--record`` option from the runs of section 2 (since 2026-12-25 from the
 adopted runs of 7e76ba7 and f43876d) and is compared by its record check.
 ``2026-12-25-adopted-table.rst`` is written by ``scripts/release_table.py``
