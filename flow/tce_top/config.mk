@@ -121,6 +121,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SCRIPTS)/top_clock_repair.tcl
 export TOP_TIMING_SDC         = $(PROJECT)/constraints/tce_top_flow.sdc
 export HOLD_SLACK_MARGIN      = 10
+export TOP_APB_ROOT           = BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------
 # Routing
@@ -128,6 +129,14 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+
+# Routed, the top's tree spreads 4 to 5 ps over its 40 ps setting at SS, so
+# the leaf buffers at its two ends change flavour on the routed wires. The
+# aim leaves 5 ps for the fill's wires and sign-off's extraction.
+export POST_DETAIL_ROUTE_TCL = $(SCRIPTS)/top_clock_eco.tcl
+export TOP_CLOCK_ECO_SKEW    = 35
+export TOP_CLOCK_ECO_ROUNDS  = 20
+export TOP_CLOCK_ECO_BAND    = 2
 
 # ------------------------------------------------------------
 # Final report and GDS
