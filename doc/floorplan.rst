@@ -227,6 +227,18 @@ gated and free branches of the spine landed 150 ps apart, and hold repair
 took twice the buffers. No clock cell stands in the keep-out. The trunk to
 ``u_slice1`` and ``u_slice3`` crosses over it on M6.
 
+The builder holds the skew limit on its estimated wires, and the routed top
+spread its registers and SRAM clock pins over 44.9 ps at SS. After detailed
+routing, the leaf buffers whose sinks are reached earliest on the extracted
+wires therefore become RVT, and those reached latest SLVT, until the spread
+is within 35 ps. The flavours of a cell share its footprint, pins and input
+load, so no cell moves and no wire changes. On the layout of 2c96cda this
+changed 35 of the 351 leaves, 27 to RVT and 8 to SLVT, and the spread became
+36.1 ps at SS (run record Routed flavour step of the top's leaf clock
+buffers). The root of ``pclk`` is a BUFx4 in place of the tree's BUFx24, so
+that the port's driver adds about 13 ps to its insertion delay at SS rather
+than 23.
+
 The port delays count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built, and timing is repaired
 on them. The clock arrivals of the routed top of commit 0e6e378, with the

@@ -30,6 +30,7 @@ stepping B ECO          slice   final       +21.96   0         8.7   --        0
 slice clock branch      top     clock tree  +22.0    0         10.0  --        --     --          8398169
 slice clock branch      top     final       +38.7    0         8.0   --        0      --          e1e6f82
 balanced B scan chains  slice   final       +16.1    0         9.6   --        0      45,168      e1e6f82
+leaf flavour step       top     final       +58.82   0         7.3   --        0      273,735     2c96cda
 ======================  ======  ==========  =======  ========  ====  ========  =====  ==========  ========
 
 The records of these runs are in this folder, one file for each decision.
