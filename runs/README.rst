@@ -45,7 +45,10 @@ to 640 pixels and 64 colours. ``signoff.csv`` is written by the sign-off command
 adopted runs of 7e76ba7 and f43876d) and is compared by its record check.
 ``2026-12-25-adopted-table.rst`` is written by ``scripts/release_table.py``
 from those runs' reports, with ``2026-12-25-adopted-slvt.txt`` from ``make
-check-routed``.
+check-routed``. ``2026-12-25-release-table.rst`` is written by the same script
+from the reports of the release run of 8f65b15, with
+``2026-12-25-release-slvt.txt`` from that run's own checks of the final
+netlists.
 
 2 Sign-off runs
 ===============
