@@ -27,10 +27,10 @@ tce_slice       7   08:54 to 10:40   SIGNOFF PASS under the release bars, 28 pas
 tce_slice-b     4   09:30 to 11:52   SIGNOFF PASS under the release bars, 29 passed
 tce_top         7   10:40 to 13:05   SIGNOFF PASS under the release bars, 29 passed,
                                      levels among them
-tce_top-b       7   11:52 to now     26 checks passed at 13:20, DRC under way
+tce_top-b       7   11:52 to now     26 checks passed at 13:15, DRC under way
 ==============  ==  ===============  ====================================================
 
-At 13:20 the stepping B top's run was in its DRC windows, so the wall
+At 13:15 the stepping B top's run was in its DRC windows, so the wall
 time of the whole run is still open.
 
 A sign-off run of part of the checks of the top of 2c96cda (run record
