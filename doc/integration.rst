@@ -20,11 +20,13 @@ on M8 and M9. It runs on one core clock ``clk`` at 851 ps and one APB clock
 
 Two revisions are delivered, the base and stepping B. They share pins,
 outline, LEF and clock tree, and differ only inside the slices' bank arbiters
-(section 7). The base is signed off at both levels, and the stepping B
-slice is signed off, each under the release bars (base slice b218e28, base
-top and stepping B slice d0e7fbe). The stepping B top is signed off under the
-release bars on 4f268ec; its run on d0e7fbe had failed frozen, because that
-commit made its DEF equal to the frozen start.
+(section 7). In one ``make signoff`` under the release bars on 8f65b15, the
+base slice, the base top and the stepping B slice are signed off, and the
+stepping B top's result is given in the README. The layouts of release 1.0
+were signed off under the release bars on b218e28, d0e7fbe and 4f268ec. The
+top of 2c96cda changes only the flavour of 35 leaf clock buffers and the
+root buffer of ``pclk`` (section 2.2), and no whole sign-off run has judged
+it yet.
 
 Every figure below names the run that gave it by its commit, as the runs
 table does, and all sign-off runs are of sign-off 1.6d. Figures that rest on
@@ -199,12 +201,13 @@ alone, f2cdc47). Their
 these figures, and the sign-off mean arrival of stepping B is open
 (section 9).
 
-The current layouts, which are not yet released, have the top's clock tree
-of LVT buffers with a branch of its own for the slice clock pins. Views of
-the base top built in the same way from its whole run on 7e76ba7 give the
-figures in the following table, in ps at 0 ps transition, with sign-off's
-mean arrival in parentheses. With them the die's tree supplies about 228 ps
-less of the engine's ``clk`` at SS than with release 1.0.
+The layouts of the release run of 8f65b15 have the top's clock tree of LVT
+buffers with a branch of its own for the slice clock pins. Views of the base
+top built in the same way from its release run give the figures in the
+following table, in ps at 0 ps transition, with sign-off's mean arrival in
+parentheses. They equal those of the whole run on 7e76ba7, which judged the
+same layout. With them the die's tree supplies about 228 ps less of the
+engine's ``clk`` at SS than with release 1.0.
 
 ===========  ======================  ======================
 Corner       ``clk``                 ``pclk``
@@ -215,7 +218,11 @@ fast         309.4 to 377.5 (346.3)  66.4 to 71.7 (78.1)
 ===========  ======================  ======================
 
 The ``pclk`` means lie 9 to 21 ps above these views, because the views are
-written without a driving cell and the tree's BUFx24 root loads the pin.
+written without a driving cell and the tree's BUFx24 root loads the pin, so
+the check of the views fails two ``pclk`` items. On the top of 2c96cda the
+root of ``pclk`` is a BUFx4, and the port's driver adds 13.4, 8.5 and 5.7 ps
+at SS, TT and FF in place of 23.5, 14.9 and 10.1 ps (run record Routed
+flavour step of the top's leaf clock buffers). Its views are not built yet.
 
 2.3 The die's clock tree
 ------------------------
@@ -304,15 +311,15 @@ corner, from sign-off's power check, is listed in the following table.
 ==================================  =======================  ==================
 Figure                              Value                    Source
 ==================================  =======================  ==================
-Engine, base                        343.7 mW                 top whole run,
-                                                             807cb1d
-One slice, base                     74.05 mW, 67.4 mW of it  slice whole run,
-                                    in the list banks        8d9d5ee
-One slice, stepping B               74.07 mW                 slice whole run,
-                                                             f4bcb08
+Engine, base                        343.8 mW                 top release run,
+                                                             8f65b15
+One slice, base                     74.05 mW, 67.4 mW of it  slice release run,
+                                    in the list banks        8f65b15
+One slice, stepping B               74.07 mW                 slice release run,
+                                                             8f65b15
 Engine, stepping B                  open                     release run
-Current per rail, one engine        491 mA at 0.70 V         343.7 mW / 0.70 V
-Eight engines                       2.75 W, 3.93 A per rail  8 x 343.7 mW
+Current per rail, one engine        491 mA at 0.70 V         343.8 mW / 0.70 V
+Eight engines                       2.75 W, 3.93 A per rail  8 x 343.8 mW
 ==================================  =======================  ==================
 
 The SRAMs' power comes from their Liberty views and the stated figures of
@@ -466,15 +473,15 @@ Item                           Base                      Stepping B
 =============================  ========================  ========================
 Bank arbiter                   probe before refill       refill turn after a
                                                          probe grant
-Slice ECO (limit 300)          --                        89 instances (37 added,
+Slice ECO (limit 300)          --                        105 instances (53 added,
                                                          32 resized, 20 moved)
-Slice setup at SS, hold at FF  +21.98 ps, +8.7 ps        +21.96 ps, +8.7 ps
+Slice setup at SS, hold at FF  +21.98 ps, +8.7 ps        +21.95 ps, +8.7 ps
 Slice mean ``clk`` arrival,    282.3 ps                  282.5 ps
 SS
 Slice sign-off                 SIGNOFF PASS (release     SIGNOFF PASS (release
-                               bars, b218e28)            bars, d0e7fbe)
-Top sign-off                   SIGNOFF PASS (release     SIGNOFF PASS (release
-                               bars, d0e7fbe)            bars, 4f268ec)
+                               bars, 8f65b15)            bars, 8f65b15)
+Top sign-off                   SIGNOFF PASS (release     see the README
+                               bars, 8f65b15)            (release run, 8f65b15)
 =============================  ========================  ========================
 
 7.2 Proofs
