@@ -21,8 +21,8 @@ on M8 and M9. It runs on one core clock ``clk`` at 851 ps and one APB clock
 Two revisions are delivered, the base and stepping B. They share pins,
 outline, LEF and clock tree, and differ only inside the slices' bank arbiters
 (section 7). In one ``make signoff`` under the release bars on 8f65b15, the
-base slice, the base top and the stepping B slice are signed off, and the
-stepping B top's result is given in the README. The layouts of release 1.0
+base slice, the base top, the stepping B slice and the stepping B top say
+SIGNOFF PASS. The layouts of release 1.0
 were signed off under the release bars on b218e28, d0e7fbe and 4f268ec. The
 top of 2c96cda changes only the flavour of 35 leaf clock buffers and the
 root buffer of ``pclk`` (section 2.2), and no whole sign-off run has judged
@@ -317,7 +317,8 @@ One slice, base                     74.05 mW, 67.4 mW of it  slice release run,
                                     in the list banks        8f65b15
 One slice, stepping B               74.07 mW                 slice release run,
                                                              8f65b15
-Engine, stepping B                  open                     release run
+Engine, stepping B                  343.9 mW                 top release run,
+                                                             8f65b15
 Current per rail, one engine        491 mA at 0.70 V         343.8 mW / 0.70 V
 Eight engines                       2.75 W, 3.93 A per rail  8 x 343.8 mW
 ==================================  =======================  ==================
@@ -480,8 +481,8 @@ Slice mean ``clk`` arrival,    282.3 ps                  282.5 ps
 SS
 Slice sign-off                 SIGNOFF PASS (release     SIGNOFF PASS (release
                                bars, 8f65b15)            bars, 8f65b15)
-Top sign-off                   SIGNOFF PASS (release     see the README
-                               bars, 8f65b15)            (release run, 8f65b15)
+Top sign-off                   SIGNOFF PASS (release     SIGNOFF PASS (release
+                               bars, 8f65b15)            bars, 8f65b15)
 =============================  ========================  ========================
 
 7.2 Proofs

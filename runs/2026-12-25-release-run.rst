@@ -27,11 +27,12 @@ tce_slice       7   08:54 to 10:40   SIGNOFF PASS under the release bars, 28 pas
 tce_slice-b     4   09:30 to 11:52   SIGNOFF PASS under the release bars, 29 passed
 tce_top         7   10:40 to 13:05   SIGNOFF PASS under the release bars, 29 passed,
                                      levels among them
-tce_top-b       7   11:52 to now     26 checks passed at 13:15, DRC under way
+tce_top-b       7   11:52 to 14:01   SIGNOFF PASS under the release bars, 30 passed
 ==============  ==  ===============  ====================================================
 
-At 13:15 the stepping B top's run was in its DRC windows, so the wall
-time of the whole run is still open.
+``make signoff`` printed a wall time of 327 min and exit 1. The own checks
+that read the runs took 6 min after the stepping B top. The exit comes from
+the clock check alone (section 3).
 
 A sign-off run of part of the checks of the top of 2c96cda (run record
 Routed flavour step of the top's leaf clock buffers) ran beside it from
@@ -63,14 +64,22 @@ Floorplan targets, placed and final    pass
 Proofs of the laid-out slice and top   EQUIVALENT; their faults are refused
 Stepping B synthesis proof             EQUIVALENT; its fault is refused
 SLVT share of the final netlists       10.9% at every level and revision
-Flat timing, both revisions            runs after the stepping B top
-Clock report, both revisions           runs after the stepping B top
+Flat timing, both revisions            +21.9 ps setup at SS, +8.8 ps hold at
+                                       FF, in both revisions; the fault at
+                                       600 ps fails as it must
+Clock report, both revisions           FAIL at SS in both revisions: top
+                                       tree spread 44.9 ps against 40 ps;
+                                       34.4 and 31.7 ps at TT and FF pass
 =====================================  =====================================
 
 4 Hand-off
 ==========
 
-``make handoff`` runs after the release run. The base top's views,
-built early from its finished run (48 s), pass the LEF checks and fail two
-items of the Liberty check on ``pclk``, as on 7e76ba7: sign-off's TT and
-FF means (97.1 and 78.1 ps) lie nearer the next slower view.
+``make handoff`` ran on the release run's build from 14:02 to 14:05
+(193 s). It wrote the views of both levels and revisions, 11 files a level
+and 1.2 GB a revision, and ``MANIFEST.json``. Every LEF check passes, and so
+do both slices' Liberty checks. Each top's Liberty check fails two items on
+``pclk``: sign-off's TT and FF means (97.1 and 78.1 ps) lie nearer the next
+slower view, because the views have no driving cell and the port's driver
+adds 10 to 24 ps before the BUFx24 root. The rule therefore exits with 2.
+``clk`` lies within 5 ps of its views.

@@ -16,7 +16,7 @@ Core clock setup, top (SS)          WNS 0 (851 ps)        +52.3 ps, TNS 0, top r
 Core clock hold, top (FF, SS)       0                     +8.1 ps, +13.0 ps, top run                  8f65b15
 Shift setup, top (SS)               0 (10 ns)             +4.49 ns, top run                           8f65b15
 Flat timing, top with slices        WNS 0                 +21.9 ps setup (SS), +8.8 ps hold (FF)      8f65b15
-Flat timing, stepping B top         WNS 0                 +21.9 ps setup (SS), +8.8 ps hold (FF)      f43876d
+Flat timing, stepping B top         WNS 0                 +21.9 ps setup (SS), +8.8 ps hold (FF)      8f65b15
 Router and deck DRC, slice          0                     0 and 0 (92 of 459 windows), slice run      8f65b15
 Router and deck DRC, top            0                     0 and 0 (563 of 2,814 windows), top run     8f65b15
 Slice die area (goal)               45,167 to 45,168 um2  45,167.7 um2, slice run                     8f65b15
@@ -35,7 +35,7 @@ Coverage, slice                     90% lines, branches   100%, 100%, slice run 
 Coverage, top                       90% lines, branches   100%, 99.75%, top run                       8f65b15
 Mutants, slice (all, control)       85%, 70%              90% (27 of 30), 95% (19 of 20), slice run   8f65b15
 Mutants, top (all, control)         85%, 70%              96.7% (29 of 30), 95% (19 of 20), top run   8f65b15
-Mutants, stepping B top             85%, 70%              96.7% (29 of 30), 95% (19 of 20)            f43876d
+Mutants, stepping B top             85%, 70%              96.7% (29 of 30), 95% (19 of 20)            8f65b15
 Scan chains                         every chain shifts    8 slice and 36 top chains pass, both        8f65b15
                                                           revisions; stepping B 3,501 to 3,502 flops
 Slice netlists against RTL          proved equal          synthesized and laid-out netlists           934cf78
@@ -43,7 +43,7 @@ Top netlist against RTL             proved equal          laid-out netlist, slic
 Sign-off, base slice                SIGNOFF PASS          SIGNOFF PASS, release bars                  8f65b15
 Sign-off, base top                  SIGNOFF PASS          SIGNOFF PASS, release bars                  8f65b15
 Sign-off, stepping B slice          SIGNOFF PASS          SIGNOFF PASS, release bars                  8f65b15
-Sign-off, stepping B top            SIGNOFF PASS          no verdict: figure checks and mutants pass  f43876d
+Sign-off, stepping B top            SIGNOFF PASS          SIGNOFF PASS, release bars                  8f65b15
 Stepping B ECO disturbance          at most 300           105 (53 added, 32 resized, 20 moved)        8f65b15
 Stepping B setup, hold (SS, FF)     WNS 0, 0              +21.95 ps, +8.7 ps, slice-b run             8f65b15
 ==================================  ====================  ==========================================  ========
