@@ -14,14 +14,9 @@ Routed flavour step of the top's leaf clock buffers
 The clock report of the top signed off on 7e76ba7 spread the top's registers
 and SRAM clock pins over 44.9 ps at SS, against the 40 ps to which the tree
 is built (the pending row ``routed_top_skew``). The tree builder's log of
-that layout gives the cause.
-
-.. code-block:: text
-
-   [WARNING CTS-0912] The tree of clk has a skew of 43.0 ps, and routing may add 35.4 ps. That passes -max_skew.
-
-The builder holds the limit on its own estimate and ends at 43 ps, and the
-routed wires add 1 to 2 ps. The arrivals were listed sink by sink on the
+that layout gives the cause: it reports a skew of 43.0 ps for the tree of
+``clk``, on its own estimate of the wires, and takes that as meeting the
+limit. The routed wires then add 1 to 2 ps. The arrivals were listed sink by sink on the
 routed database with sign-off's extraction at SS. They run from 555.8 to
 600.7 ps without a gap. The earliest sinks are the east spine stage's
 registers, on BUFx6f leaves near x = 448 um. The latest are the count FIFO's
