@@ -120,6 +120,18 @@ report_estimate                   > $out/$design.estimate
 write_register_record -flat         $out/$design.registers.tsv
 write_netlist -flat                 $out/$design.v
 
+# A black box is a hardened level built with its own parameters, and the
+# layout tools read no parameters, so its instances are written without them.
+set handle [open $out/$design.v]
+set netlist [read $handle]
+close $handle
+foreach blackbox [dict get $blackboxes $design] {
+  regsub -all "(\\m$blackbox) #\\((\\.\\w+\\(\[^()\]*\\),?\\s*)+\\) " $netlist {\1 } netlist
+}
+set handle [open $out/$design.v w]
+puts -nonewline $handle $netlist
+close $handle
+
 # ------------------------------------------------------------
 # Threshold flavours
 # ------------------------------------------------------------

@@ -12,6 +12,8 @@ GATESYN   ?= gatesyn
 LAYPNR    ?= $(shell command -v laypnr)
 EQCHECK   ?= eqcheck
 THREADS   ?= 4
+
+# Lanes of each slice, one value for both levels (the RTL's default if empty)
 LANES     ?=
 
 RTL_FILES  = $(wildcard $(PROJECT)/rtl/*.sv)
@@ -35,7 +37,7 @@ $(SLICE_SYNTH): $(RTL_FILES) $(wildcard $(PROJECT)/constraints/tce_slice_*.sdc) 
 $(TOP_SYNTH): $(RTL_FILES) $(wildcard $(PROJECT)/constraints/tce_top_*.sdc) \
               $(PROJECT)/designs/tce_top.json $(PROJECT)/tools/synth.tcl
 	mkdir -p $(dir $@)
-	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_top $(dir $@) \
+	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_top $(dir $@) $(if $(LANES),LANES=$(LANES)) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	cat $(dir $@)tce_top.flavours
 
@@ -234,7 +236,7 @@ TOP_PROOF_LIBRARIES = $(filter-out %/fakeram_256x128.lib,$(PROOF_LIBRARIES)) \
 equivalence-top-final:
 	test -f $(TOP_FINAL_NETLIST) || { echo "equivalence-top-final: no final netlist, run top-final"; exit 1; }
 	rm -rf $(TOP_FINAL_PROOF) && mkdir -p $(TOP_FINAL_PROOF)/in
-	cd $(PROJECT) && $(GATESYN) ref --top tce_top --blackbox tce_slice \
+	cd $(PROJECT) && $(GATESYN) ref --top tce_top --blackbox tce_slice $(if $(LANES),-G LANES=$(LANES)) \
 	  $(foreach library,$(TOP_PROOF_LIBRARIES),--lib $(library)) --remove-port scan_out \
 	  -o $(TOP_FINAL_PROOF)/in/reference.v $(TOP_SOURCES)
 	python3 $(PROJECT)/scripts/drop_output.py $(TOP_FINAL_NETLIST) tce_top scan_out \
