@@ -77,7 +77,8 @@ that test exists and passes on the design of release 1.0.
      - A core reset with 7 tasks queued leaves the gated pointers unchanged,
        and the queue sends stale tasks after release.
      - high
-     - Every clock gate opens while its domain's reset is asserted.
+     - The clock gate of every register that takes a reset opens while its
+       domain's reset is asserted.
      - four-state reset check; bench ``test=reset_core``
      - covered
    * - R7

@@ -661,9 +661,11 @@ the synchronizer chains. All other flops use a synchronous reset or none.
 The core reset passes one more register, from which it reaches the slices
 through two spine stages and the slice's pin register, and the top's own
 logic takes it through three registers, so both levels leave reset in the
-same cycle. Every clock gate
-opens while its domain's reset is asserted, so each gated register sees the
-reset.
+same cycle. The clock gate of every register that takes a reset opens while
+its domain's reset is asserted, so the register sees the reset. The APB
+slave's captured access and the read data take no reset and are sampled in
+the other clock domain, so their gates stay closed in reset and each holds
+while the other side may take it.
 
 The effect of each reset alone is given in the following table.
 

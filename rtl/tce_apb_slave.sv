@@ -76,9 +76,11 @@ module tce_apb_slave (
   // phase sampled while the reset synchronizer still held the slave is lost.
   assign start = (state == IDLE) && psel;
 
+  // The captured access takes no reset and clk samples it, so its gate
+  // stays closed in reset and the access holds until the acknowledge.
   tce_clock_gate u_capture_gate (
     .clk       (pclk),
-    .enable    (start || !rst_n),
+    .enable    (start),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );

@@ -42,7 +42,8 @@ module tce_fill (
   logic       start;
   logic [1:0] slice;
 
-  assign start  = go && !busy && (fill_beats != 10'd0) && ({1'b0, first_beat} + fill_beats <= 10'd512);
+  // One bit wider than the operands, so that no sum wraps below 512
+  assign start  = go && !busy && (fill_beats != 10'd0) && (11'(first_beat) + 11'(fill_beats) <= 11'd512);
   assign reject = go && !start;
 
   // ----------------------------------------------------------

@@ -460,9 +460,11 @@ module tce_regs #(
     endcase
   end
 
+  // The read data takes no reset and pclk samples it, so its gate stays
+  // closed in reset and the word holds until the request falls.
   tce_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read || !rst_n),
+    .enable    (read),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );

@@ -586,7 +586,9 @@ module tce_top #(
   // ----------------------------------------------------------
 
   // Side 0 is the west pair, side 1 the east pair, upper slice first
-  tce_slice u_slice0 (
+  tce_slice #(
+    .LANES (LANES)
+  ) u_slice0 (
     .clk           (clk),
     .rst_n         (side_rst_n[0]),
     .scan_en       (scan_en),
@@ -608,7 +610,9 @@ module tce_top #(
     .idle          (slice_idle_flag[0][0])
   );
 
-  tce_slice u_slice1 (
+  tce_slice #(
+    .LANES (LANES)
+  ) u_slice1 (
     .clk           (clk),
     .rst_n         (side_rst_n[1]),
     .scan_en       (scan_en),
@@ -630,7 +634,9 @@ module tce_top #(
     .idle          (slice_idle_flag[1][0])
   );
 
-  tce_slice u_slice2 (
+  tce_slice #(
+    .LANES (LANES)
+  ) u_slice2 (
     .clk           (clk),
     .rst_n         (side_rst_n[0]),
     .scan_en       (scan_en),
@@ -652,7 +658,9 @@ module tce_top #(
     .idle          (slice_idle_flag[0][1])
   );
 
-  tce_slice u_slice3 (
+  tce_slice #(
+    .LANES (LANES)
+  ) u_slice3 (
     .clk           (clk),
     .rst_n         (side_rst_n[1]),
     .scan_en       (scan_en),

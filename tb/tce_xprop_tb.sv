@@ -386,6 +386,7 @@ module tce_xprop_gate_check (
 
   bit core_domain;
   bit power_on_only;
+  bit held_closed;
   bit reported;
   bit counted [3];
 
@@ -406,13 +407,25 @@ module tce_xprop_gate_check (
     power_on_only = contains($sformatf("%m"), "u_axi_channel");
   end
 
+  // The two registers without reset that the other domain samples must hold
+  // in reset, so their gates stay closed.
+  initial begin
+    held_closed = contains($sformatf("%m"), "u_regs.u_read_gate")
+               || contains($sformatf("%m"), "u_apb_slave.u_capture_gate");
+  end
+
   // A gate whose edges miss the core clock is in the APB domain.
   always @(posedge clk) begin
     if ($realtime != tce_xprop_tb.clk_rise_time) begin
       core_domain = 1'b0;
     end
     if (tce_xprop_tb.gate_check == 1 || (tce_xprop_tb.gate_check == 2 && core_domain && !power_on_only)) begin
-      if (enable === 1'b1 && !counted[tce_xprop_tb.gate_check]) begin
+      if (held_closed) begin
+        if (enable !== 1'b0 && !reported) begin
+          reported = 1'b1;
+          tce_xprop_tb.fail($sformatf("clock gate %m not closed in reset (enable %b)", enable));
+        end
+      end else if (enable === 1'b1 && !counted[tce_xprop_tb.gate_check]) begin
         counted[tce_xprop_tb.gate_check] = 1'b1;
         tce_xprop_tb.gates_open[tce_xprop_tb.gate_check]++;
       end else if (enable !== 1'b1 && !reported) begin
