@@ -295,7 +295,10 @@ together. The engine is therefore started in the following order.
 A core reset alone may be applied at any time with the same minimum length.
 The AXI4 channel then keeps its handshakes and discards the beats still owed
 before it issues a new burst, so the NoC router sees no change of protocol.
-While ``test_mode`` is 1, each reset synchronizer passes its pin through to
+Any overlap of ``rst_n`` and ``presetn`` is a power-on: it clears the AXI4
+channel state and withdraws a pending ``axi_arvalid``, so the two may be low
+together only while the NoC router holds no read burst for the engine and
+takes no AR. While ``test_mode`` is 1, each reset synchronizer passes its pin through to
 the register behind it, so the tester controls the resets directly.
 
 4 Power and IR drop

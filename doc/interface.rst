@@ -57,32 +57,39 @@ Port                     Dir   Clock  Meaning
 
 The task and count streams transfer a word in each ``clk`` cycle in which
 valid and ready are both 1. ``task_valid`` and ``count_valid`` must not fall
-before their transfer.
+before their transfer, and ``count_data`` holds its word until the transfer.
 
 2 Registers
 ===========
 
 The registers are 32 bits wide at word-aligned byte addresses. A read of an
 unlisted address returns 0, and a write to it is ignored; neither raises
-PSLVERR. Every access takes at least four ``pclk`` cycles, because it is
-carried out in the ``clk`` domain. All registers are in the ``clk`` domain and
-return to the values shown at a core reset. The registers are listed in the
-following table.
+PSLVERR. Bits outside a register's fields read 0, and writes to them are
+ignored. Every access that the core carries out takes at least four ``pclk``
+cycles, because it is carried out in the ``clk`` domain. One refused with
+PSLVERR during a core reset can end in two. All registers are in the ``clk``
+domain and return to the values shown at a core reset. The registers are
+listed in the following table.
 
 =======  =====================  ======  =======  =================================
 Offset   Name                   Access  Reset    Fields
 =======  =====================  ======  =======  =================================
 0x000    ``ID``                 RO      see      7:0 ``LANES``, 15:8 slices (4),
                                                  31:16 0x7CE1
-0x004    ``CTRL``               RW      0        0 ``ENABLE`` (dispatch runs),
-                                                 1 ``DRAIN`` (write 1 starts a
-                                                 drain, reads 0), 2
+0x004    ``CTRL``               RW      0        0 ``ENABLE`` (dispatch runs;
+                                                 the queue takes tasks whatever
+                                                 its value), 1 ``DRAIN`` (write
+                                                 1 starts a drain, reads 0), 2
                                                  ``PERF_CLEAR`` (write 1 clears
                                                  the performance counters,
                                                  reads 0)
 0x008    ``STATUS``             RO      0x9      0 ``INIT`` (count clear sweep
                                                  running), 1 ``DRAIN``, 2
-                                                 ``FILL``, 3 ``IDLE``
+                                                 ``FILL``, 3 ``IDLE`` (every
+                                                 accepted task has returned
+                                                 its result and been
+                                                 accumulated; free while a
+                                                 fill or a drain runs)
 0x00C    ``GALLOP_RATIO``       RW      0        3:0 ratio, 0 disables galloping
 0x010    ``WINDOW_BASE``        RW      0        31:0 first vertex of the count
                                                  window

@@ -163,7 +163,7 @@ with one probe read per step (section 4.4).
 ---------------------------------
 
 The count window is the 8,192 vertices from ``WINDOW_BASE`` to ``WINDOW_BASE
-+ 8191``. For each result the accumulator adds the match count to the count of
++ 8191``, modulo 2\ :sup:`32`. For each result the accumulator adds the match count to the count of
 ``src`` and to the count of ``dst``, each only if that vertex lies in the
 window. An endpoint outside the window is dropped and counted in
 ``DROP_ENDPOINT``. A task whose ``src`` equals ``dst`` updates that vertex
@@ -178,7 +178,8 @@ Each count is stored as a (39,32) SEC-DED codeword. A single-bit error read
 by an update or a drain is corrected and counted in ``ECC_CORRECTED``. A
 double error read by an update is counted in ``ECC_UNCORRECTED``, records its
 vertex in ``ECC_POISON_VERTEX``, and is written back as the poison codeword,
-which still decodes as a double error. A poisoned count is never forwarded to
+which still decodes as a double error. A double error read by a drain is not
+counted. A poisoned count is never forwarded to
 a later update of the same vertex, which reads the poison codeword again. A
 poisoned or double-error count drains as 0xFFFF_FFFF. Counts wrap modulo
 2\ :sup:`32`.
@@ -197,14 +198,18 @@ word per vertex on the count stream, and writes the zero codeword back to each
 row that it has sent. ``STATUS.DRAIN`` is 1 until the last word is taken.
 Updates that arrive during a drain wait until the drain ends, so a drain
 reports exactly the results that the accumulator had taken before it started.
-The dispatcher keeps sending tasks to the slices during a drain.
+The dispatcher keeps sending tasks to the slices during a drain. A
+``DRAIN`` written while ``STATUS.DRAIN`` is 1 is ignored, and one written
+while ``STATUS.INIT`` is 1 starts when the sweep ends. A drain numbers its
+words from the ``WINDOW_BASE`` at its start.
 
 3.7 Fill
 --------
 
 A fill copies a block of 64-byte beats from memory into one slice's list
 banks. Software writes ``FILL_ADDR_LO``, ``FILL_ADDR_HI``, ``FILL_DEST`` and
-``FILL_BEATS`` and then writes 1 to ``FILL_CTRL.GO``. A beat carries 16 IDs,
+``FILL_BEATS`` and then writes 1 to ``FILL_CTRL.GO``. The fill takes these
+registers at GO, so they may be written again while ``BUSY`` is 1. A beat carries 16 IDs,
 so beat ``j`` fills words ``4j`` to ``4j + 3``, with bits 127:0 in word
 ``4j``. The fill unit issues INCR bursts of up to 16 beats (``arsize`` 6,
 ``arid`` 0), never crossing a 4 KiB boundary, in address order, and broadcasts
@@ -600,7 +605,9 @@ Unit                  Function
 The task queue stores the low and high halves of each task in two single-port
 256x64 macros. While it is both written and read it moves one task every two
 cycles. It moves one task per cycle when only written, when only read, or
-through the bypass while it is empty.
+through the bypass while it is empty. With ``CTRL.ENABLE`` at 0 the task
+stream takes tasks until the queue and its skid registers are full, which is
+at least 256 tasks.
 
 5.3 Spine
 ---------
@@ -674,8 +681,10 @@ Reset                        Effect
 ===========================  ==============================================
 ``rst_n`` alone              drops every queued and in-flight task, result
                              and count, clears the ``clk`` registers, and
-                             clears the count banks; the APB slave and the
-                             AXI channel state keep running
+                             clears the count banks; the list banks keep
+                             their contents, except the region of a fill
+                             that the reset cut; the APB slave and the AXI
+                             channel state keep running
 ``presetn`` alone            clears the APB slave and aborts its handshake;
                              the core keeps running
 both together (power-on)     as both, and also clears the owed-beat count
@@ -708,6 +717,13 @@ register behind the power-on synchronizer. During and after a core reset alone t
 holds a pending ``axi_arvalid`` until ``axi_arready``, keeps ``axi_rready``
 at 1, and discards R beats until the owed count is zero; no new AR is issued
 before then. Both sides of the AXI port therefore see every handshake alike.
+The top's own logic takes the core reset at the sixth ``clk`` edge after
+``rst_n`` falls and runs until then, so a fill may still issue ARs up to that
+edge. Their beats are discarded with the others, and a discarded beat counts
+nothing, not even in ``FILL_ERRORS``. Any overlap of ``rst_n`` and
+``presetn`` is a power-on: it clears the AXI4 channel state and withdraws a
+pending ``axi_arvalid``, so the two may be low together only while the NoC
+router holds no read burst for the engine and takes no AR.
 
 An APB access while the core is in reset, as seen through a synchronizer in
 ``pclk``, completes with PSLVERR and has no effect. The core leaves reset on
