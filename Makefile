@@ -12,7 +12,7 @@ include $(PROJECT)/tools/tools.mk
 SIGNOFF := signoff run
 CHECK   := openroad -no_splash -exit
 
-.PHONY: help ci bench lane-bench cycle-model xprop mutants arb-bench arb-bench-fault \
+.PHONY: help ci bench lane-bench lanes-id cycle-model xprop mutants arb-bench arb-bench-fault \
         early-slice early-top check-floorplan check-floorplan-faults scan scan-faults equivalence-slice \
         equivalence-slice-final equivalence-slice-final-fault equivalence-slice-b \
         equivalence-slice-b-fault equivalence-slice-b-final flat-timing flat-timing-fault clock-report signoff
@@ -21,6 +21,7 @@ help:
 	@echo "make ci               the checks that CI runs"
 	@echo "make bench            sign-off lock, design and bench at each level"
 	@echo "make lane-bench       lane RTL against the lane model, cycle by cycle"
+	@echo "make lanes-id         ID.LANES against the slices of tops built at 4 and 8 lanes"
 	@echo "make cycle-model      merge throughput of the allocation"
 	@echo "make xprop            four-state reset check of the top"
 	@echo "make slice-place      slice synthesis, floorplan and placement"
@@ -50,6 +51,9 @@ bench:
 
 lane-bench:
 	bash scripts/run_lane_bench.sh
+
+lanes-id:
+	bash scripts/run_lanes_id.sh
 
 cycle-model:
 	bash scripts/run_lane_bench.sh --cycle-model --lanes 4

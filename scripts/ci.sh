@@ -62,6 +62,7 @@ lane_function() {
   step lane_bench         bash scripts/run_lane_bench.sh
   step cycle_model        make cycle-model
   step xprop              bash scripts/check_xprop.sh
+  step lanes_id           make lanes-id
   step arb_bench          make arb-bench
   step arb_bench_fault make arb-bench-fault
 }
@@ -122,7 +123,7 @@ for file in build/ci/*.result; do
 done
 
 # A step that left no result crashed its lane
-expected=32
+expected=33
 counted=$((passed + open + failed))
 if [ "$counted" -ne "$expected" ]; then
   failed=$((failed + expected - counted))

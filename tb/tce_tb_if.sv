@@ -48,4 +48,7 @@ interface tce_tb_if;
   logic         apb_pready;
   logic         apb_pslverr;
 
+  // Lanes of each slice instance, 0 unless a second top fills them in
+  int           slice_lanes [4];
+
 endinterface

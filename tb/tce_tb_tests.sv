@@ -109,6 +109,39 @@ package tce_tb_tests_pkg;
     endtask
 
     // ----------------------------------------------------------
+    // ID.LANES against the lanes that take tasks
+    // ----------------------------------------------------------
+
+    // PERF_CYCLES counts the cycles in which every lane of every slice holds a task.
+    // One task fewer than ID.LANES in each slice can never keep every lane busy, and
+    // two a lane, sent faster than a task of two long lists ends, keep them all busy.
+    task lane_count_check(input int list_a, input int list_b);
+      logic [31:0] cycles;
+      int          tasks;
+
+      task_driver.valid_percent = 100;
+      for (int round = 0; round < 2; round++) begin
+        tasks = (round == 0) ? model.lanes - 1 : 2 * model.lanes;
+        reg_write(REG_CTRL, CTRL_ENABLE | CTRL_PERF_CLEAR);
+        for (int number = 0; number < tasks; number++) begin
+          for (int slice = 0; slice < SLICES; slice++) begin
+            task_driver.push(list_task(slice, list_a, list_b, take_vertex(), take_vertex()));
+          end
+        end
+        wait_tasks_done();
+        reg_peek(REG_PERF_CYCLES, cycles);
+        $display("NOTE %0d tasks a slice with ID.LANES %0d: PERF_CYCLES %0d", tasks, model.lanes, cycles);
+        if (round == 0 && cycles != 0) begin
+          fail($sformatf("every lane busy for %0d cycles with %0d tasks a slice, so a slice has fewer lanes than the %0d of ID",
+                         cycles, tasks, model.lanes));
+        end else if (round == 1 && cycles == 0) begin
+          fail($sformatf("no cycle with every lane busy with %0d tasks a slice, so a slice has more lanes than the %0d of ID",
+                         tasks, model.lanes));
+        end
+      end
+    endtask
+
+    // ----------------------------------------------------------
     // Run: workload, then lists, fills, galloping and task checks
     // ----------------------------------------------------------
 
@@ -168,6 +201,7 @@ package tce_tb_tests_pkg;
       $display("NOTE PERF_IDS %0d PERF_CYCLES %0d LANES %0d tasks %0d", ids, cycles, model.lanes,
                workload_tasks);
       $display("FIGURE merge_ids_per_lane_cycle %0.3f", figure);
+      lane_count_check(0, 1);
 
       // The same run goes on with the list and fill checks, which share its drain
       lists_phase();
@@ -815,6 +849,7 @@ package tce_tb_tests_pkg;
       reg_write(REG_REJECT_WINDOW, 0);
       reg_write(REG_DROP_ENDPOINT, 0);
       check_counters();
+      fill_bound_checks();
 
       // PSLVERR and no effect while the core is in reset, then a read or a write begun
       // in each of the first pclk cycles after the reset ends. The reset falls early in
@@ -907,6 +942,98 @@ package tce_tb_tests_pkg;
       apb_access_after_reset();
     endtask
 
+    // A fill that started although the model refused it owes beats that no fill of the
+    // model expects. A core reset ends it, and the request that the channel still holds
+    // is then let through so that its beats are discarded.
+    task end_stray_fill();
+      int waited;
+
+      core_reset_pulse(1'b0);
+      axi.arready_percent = 100;
+      waited = 0;
+      while ((vif.axi_arvalid || axi.owed_beats() != 0) && waited < 2000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        fail("the request of a stray fill still held 2000 cycles after the core reset");
+      end
+      wait_pclk(4);
+      wait_init();
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      axi.arready_percent = 0;
+      wait_clk(2);
+    endtask
+
+    // FILL_CTRL.GO with first beat plus beats on both sides of 512, and sums of 1,024
+    // and more, which a 10-bit sum would wrap below 512. arready is held low, so a fill
+    // that starts holds its first request on AR, and a refused one shows none.
+    task fill_bound_checks();
+      int          first_beats [8];
+      int          beat_counts [8];
+      logic [39:0] address;
+      logic [31:0] data;
+      logic [31:0] expected;
+      bit          accepted;
+      bit          ar_seen;
+      bit          watching;
+
+      first_beats = '{1, 76, 0, 0, 100, 511, 511, 511};
+      beat_counts = '{1023, 1023, 1023, 512, 1000, 513, 2, 1};
+      address     = image_address(0, 0, 16);
+
+      reg_write(REG_FILL_CTRL, FILL_CTRL_ERROR | FILL_CTRL_REJECT);
+      axi.arready_percent = 0;
+      wait_clk(2);
+      watching = 1'b1;
+      ar_seen  = 1'b0;
+      fork
+        while (watching) begin
+          @(posedge vif.clk);
+          ar_seen |= vif.axi_arvalid;
+        end
+      join_none
+
+      foreach (first_beats[index]) begin
+        reg_update(REG_FILL_ADDR_LO, model.fill_addr_lo, address[31:0] & MASK_FILL_ADDR_LO);
+        reg_update(REG_FILL_ADDR_HI, model.fill_addr_hi, {24'b0, address[39:32]});
+        reg_update(REG_FILL_DEST, model.fill_dest, 32'(first_beats[index]));
+        reg_update(REG_FILL_BEATS, model.fill_beats, 32'(beat_counts[index]));
+        accepted = first_beats[index] + beat_counts[index] <= SLICE_BEATS;
+        expected = accepted ? FILL_CTRL_BUSY : FILL_CTRL_REJECT;
+        ar_seen  = 1'b0;
+        reg_write(REG_FILL_CTRL, FILL_CTRL_GO);
+        wait_clk(100);
+        reg_peek(REG_FILL_CTRL, data);
+        $display("NOTE fill GO at first beat %0d with %0d beats: FILL_CTRL 0x%08h, AR %0s", first_beats[index],
+                 beat_counts[index], data, ar_seen ? "held" : "none");
+        if (data != expected) begin
+          fail($sformatf("FILL_CTRL 0x%08h 100 cycles after GO at first beat %0d with %0d beats, expected 0x%08h",
+                         data, first_beats[index], beat_counts[index], expected));
+        end
+        if (ar_seen != accepted) begin
+          fail($sformatf("%0s after GO at first beat %0d with %0d beats", ar_seen ? "AR issued" : "no AR",
+                         first_beats[index], beat_counts[index]));
+        end
+
+        // An accepted fill runs to its end, a refusal is cleared
+        if (accepted) begin
+          axi.arready_percent = 100;
+          wait_fill_done();
+          axi.arready_percent = 0;
+          wait_clk(2);
+        end else if (data[1] || ar_seen) begin
+          end_stray_fill();
+        end else begin
+          reg_write(REG_FILL_CTRL, FILL_CTRL_REJECT);
+        end
+      end
+
+      watching            = 1'b0;
+      axi.arready_percent = 100;
+      check_fill_ctrl(1'b0, 1'b0);
+    endtask
+
     // Core reset asserted in each pclk cycle of a read and of a write
     task apb_core_reset_in_access();
       logic [31:0] data;
@@ -967,8 +1094,8 @@ package tce_tb_tests_pkg;
         end else if (apb.end_time > release_time + 3 * PCLK_PS * 1ps) begin
           fail($sformatf("access with a core reset in its cycle %0d ended %0t after the reset ended",
                          1 + step / 2, apb.end_time - release_time));
-        end else if (!error && !step[0] && data != written && data != 0) begin
-          fail($sformatf("read with a core reset in its cycle %0d returned 0x%08h, expected 0x%08h or 0",
+        end else if (!error && !step[0] && data != written) begin
+          fail($sformatf("read with a core reset in its cycle %0d returned 0x%08h without PSLVERR, expected 0x%08h",
                          1 + step / 2, data, written));
         end
         $display("NOTE core reset in cycle %0d of a %s: PSLVERR %0b", 1 + step / 2, access_name(step[0]), error);
@@ -1195,6 +1322,151 @@ package tce_tb_tests_pkg;
                        make_descriptor(region * 256 + list_b * 64, 64, 0));
     endfunction
 
+    // ----------------------------------------------------------
+    // APB accesses that meet a core reset
+    // ----------------------------------------------------------
+
+    localparam logic [31:0] MEET_READ_VALUE  = 32'h8646_0727;
+    localparam logic [31:0] MEET_WRITE_VALUE = 32'h3A5C_0F81;
+    localparam int          MEET_LAST_NS     = 50;
+
+    // Outcomes of the accesses
+    int read_error;
+    int read_value;
+    int read_wrong;
+    int write_error;
+    int write_okay;
+    int write_landed;
+
+    // The counts are cleared in a function of their own, because a Verilator build took
+    // zeros set at the start of the sweep past the waits of its loops to the final sums.
+    function void clear_meet_counts();
+      read_error   = 0;
+      read_value   = 0;
+      read_wrong   = 0;
+      write_error  = 0;
+      write_okay   = 0;
+      write_landed = 0;
+    endfunction
+
+    // One access to ECC_INJECT_LO with rst_n asserted offset_ps after its setup phase is
+    // driven, for the minimum length, unless the access has ended by then. An offset on
+    // a pclk edge moves the reset 1 ps past it, so such an access can end just before
+    // rst_n falls, and met is then 0 although the reset is applied. The task returns at
+    // the third pclk edge after rst_n rises or later, so the next access is set up at
+    // the fourth.
+    task access_meets_core_reset(input bit write, input int offset_ps, output logic [31:0] data, output bit error,
+                                 output bit met, output bit reset);
+      bit      aborted;
+      bit      done;
+      realtime setup_time;
+
+      done = 1'b0;
+      fork
+        begin
+          apb.transfer(write, REG_ECC_INJECT_LO, MEET_WRITE_VALUE, data, error, aborted);
+          done = 1'b1;
+        end
+      join_none
+      do begin
+        settle_pclk();
+      end while (apb.access_cycle != 1);
+      setup_time = $realtime - 1ps;
+      if (setup_time + offset_ps * 1ps > $realtime) begin
+        #(setup_time + offset_ps * 1ps - $realtime);
+      end
+
+      met   = 1'b0;
+      reset = !done;
+      if (reset) begin
+        core_reset_assert();
+        met = !done;
+        #(RESET_NS * 1ns);
+        drive_resets(1'b1, vif.presetn);
+        wait_pclk(3);
+      end
+      while (!done) begin
+        @(posedge vif.pclk);
+      end
+      if (aborted) begin
+        fail($sformatf("%s met by a core reset %0.1f ns after its setup phase never completed", access_name(write),
+                       offset_ps / 1000.0));
+      end
+    endtask
+
+    // A read of ECC_INJECT_LO met by a core reset at each nanosecond from its setup
+    // phase to its end, and a write at every fifth. A read that ends without
+    // PSLVERR must return the value held before the reset. After a write the register
+    // must hold its reset value, because a write that completed was carried out before
+    // the reset cleared it, and one that failed has no effect.
+    task apb_meets_core_reset();
+      logic [31:0] data;
+      bit          error;
+      bit          met;
+      bit          reset;
+      int          offset;
+
+      clear_meet_counts();
+
+      // Reads, up to the first that ends before rst_n falls
+      offset = 0;
+      met    = 1'b1;
+      while (met && offset <= MEET_LAST_NS) begin
+        reg_write(REG_ECC_INJECT_LO, MEET_READ_VALUE);
+        access_meets_core_reset(1'b0, offset * 1000, data, error, met, reset);
+        if (!met) begin
+          if (error || data != MEET_READ_VALUE) begin
+            fail($sformatf("read of ECC_INJECT_LO ended before a core reset with PSLVERR %0b and 0x%08h", error,
+                           data));
+          end
+        end else if (error) begin
+          read_error++;
+        end else if (data == MEET_READ_VALUE) begin
+          read_value++;
+        end else begin
+          read_wrong++;
+          fail($sformatf("read of ECC_INJECT_LO met by a core reset %0d ns after its setup phase returned 0x%08h without PSLVERR, expected 0x%08h",
+                         offset, data, MEET_READ_VALUE));
+        end
+        offset++;
+      end
+
+      // Writes, in the same way
+      offset = 0;
+      met    = 1'b1;
+      while (met && offset <= MEET_LAST_NS) begin
+        access_meets_core_reset(1'b1, offset * 1000, data, error, met, reset);
+        if (!met) begin
+          if (!error && !reset) begin
+            void'(model.write_register(REG_ECC_INJECT_LO, MEET_WRITE_VALUE));
+          end
+          check_register(REG_ECC_INJECT_LO);
+        end else begin
+          if (error) begin
+            write_error++;
+          end else begin
+            write_okay++;
+          end
+          reg_peek(REG_ECC_INJECT_LO, data);
+          if (data != 32'h0) begin
+            write_landed++;
+            fail($sformatf("ECC_INJECT_LO 0x%08h after a write met by a core reset %0d ns after its setup phase ended with PSLVERR %0b, expected the reset value 0",
+                           data, offset, error));
+          end
+        end
+        offset += 5;
+      end
+
+      $display("NOTE reads met by a core reset: %0d PSLVERR, %0d the value before the reset, %0d wrong data",
+               read_error, read_value, read_wrong);
+      $display("NOTE writes met by a core reset: %0d PSLVERR, %0d OKAY, %0d landed after the reset", write_error,
+               write_okay, write_landed);
+      if (read_error + read_value + read_wrong < 40 || write_error + write_okay < 8) begin
+        fail($sformatf("only %0d reads and %0d writes were still waiting when rst_n fell",
+                       read_error + read_value + read_wrong, write_error + write_okay));
+      end
+    endtask
+
     task test_reset_core();
       int delivered;
       int waited;
@@ -1202,6 +1474,8 @@ package tce_tb_tests_pkg;
       power_on_reset();
       start_checks();
       start_engine();
+      apb_meets_core_reset();
+      reg_write(REG_CTRL, CTRL_ENABLE);
       for (int slice = 1; slice < SLICES; slice++) begin
         stage_filler(slice);
         stage_pool_lists(slice, 0, 16, 64, 128, 32'h0500_0000 * 32'(slice + 1));
@@ -1904,6 +2178,36 @@ package tce_tb_tests_pkg;
       note("lane timing and slot checks done");
     endtask
 
+    // ----------------------------------------------------------
+    // Run: lanes_id (ID against the slices of a build at any LANES)
+    // ----------------------------------------------------------
+
+    // Needs the second testbench top, which gives the lanes of each slice instance
+    task test_lanes_id();
+      power_on_reset();
+      start_checks();
+      start_engine();
+      $display("NOTE ID.LANES %0d, slices built with %0d, %0d, %0d and %0d lanes", model.lanes,
+               vif.slice_lanes[0], vif.slice_lanes[1], vif.slice_lanes[2], vif.slice_lanes[3]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (vif.slice_lanes[slice] == 0) begin
+          fail($sformatf("lanes of u_slice%0d not given, since the second testbench top is missing", slice));
+        end else if (vif.slice_lanes[slice] != model.lanes) begin
+          fail($sformatf("ID reports %0d lanes, but u_slice%0d has %0d", model.lanes, slice,
+                         vif.slice_lanes[slice]));
+        end
+      end
+
+      // Two lists of 1,024 IDs in every slice
+      for (int slice = 0; slice < SLICES; slice++) begin
+        stage_filler(slice);
+        stage_pool_lists(slice, 0, 2, 1024, 4096, 32'(slice) << 24);
+        fill(slice, 0, 128, image_address(slice, 0));
+      end
+      wait_init();
+      lane_count_check(0, 1);
+    endtask
+
     `include "tce_tb_tests_slice.svh"
     `include "tce_tb_tests_top.svh"
 
@@ -1923,6 +2227,7 @@ package tce_tb_tests_pkg;
         "list_tails": test_list_tails();
         "refill_bound": test_refill_bound();
         "offer_order": test_offer_order();
+        "lanes_id":   test_lanes_id();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       wait_clk(20);
