@@ -3,7 +3,8 @@
 # gatesyn synthesis of one level to ASAP7 cells
 # ============================================================
 
-# Words: design, output folder, then NAME=VALUE parameters of the top
+# Words: design, output folder, then NAME=VALUE parameters of the top or
+# +define+NAME=VALUE macros
 lassign $argv design out
 set parameters [lrange $argv 2 end]
 
@@ -73,7 +74,11 @@ set sources [regexp -all -inline {[^",\s]+} $file_list]
 
 set read_options [list -top $design]
 foreach parameter $parameters {
-  lappend read_options -parameter $parameter
+  if {[regexp {^\+define\+(.+)$} $parameter -> define]} {
+    lappend read_options -define $define
+  } else {
+    lappend read_options -parameter $parameter
+  }
 }
 foreach blackbox [dict get $blackboxes $design] {
   lappend read_options -blackbox $blackbox
@@ -120,17 +125,6 @@ report_estimate                   > $out/$design.estimate
 write_register_record -flat         $out/$design.registers.tsv
 write_netlist -flat                 $out/$design.v
 
-# A black box is a hardened level built with its own parameters, and the
-# layout tools read no parameters, so its instances are written without them.
-set handle [open $out/$design.v]
-set netlist [read $handle]
-close $handle
-foreach blackbox [dict get $blackboxes $design] {
-  regsub -all "(\\m$blackbox) #\\((\\.\\w+\\(\[^()\]*\\),?\\s*)+\\) " $netlist {\1 } netlist
-}
-set handle [open $out/$design.v w]
-puts -nonewline $handle $netlist
-close $handle
 
 # ------------------------------------------------------------
 # Threshold flavours

@@ -13,8 +13,10 @@ LAYPNR    ?= $(shell command -v laypnr)
 EQCHECK   ?= eqcheck
 THREADS   ?= 4
 
-# Lanes of each slice, one value for both levels (the RTL's default if empty)
+# Lanes of each slice, one value for both levels through the TCE_LANES macro
+# (the RTL's default if empty)
 LANES     ?=
+LANES_DEFINE = $(if $(LANES),+define+TCE_LANES=$(LANES))
 
 RTL_FILES  = $(wildcard $(PROJECT)/rtl/*.sv)
 comma      = ,
@@ -30,14 +32,14 @@ $(SLICE_SYNTH): $(RTL_FILES) $(wildcard $(PROJECT)/constraints/tce_slice_*.sdc) 
                 $(PROJECT)/designs/tce_slice.json $(PROJECT)/tools/synth.tcl
 	mkdir -p $(dir $@)
 	cd $(PROJECT) && sha256sum $(SLICE_SOURCES) > $(dir $@)sources.sha256
-	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_slice $(dir $@) $(if $(LANES),LANES=$(LANES)) \
+	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_slice $(dir $@) $(LANES_DEFINE) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	cat $(dir $@)tce_slice.flavours
 
 $(TOP_SYNTH): $(RTL_FILES) $(wildcard $(PROJECT)/constraints/tce_top_*.sdc) \
               $(PROJECT)/designs/tce_top.json $(PROJECT)/tools/synth.tcl
 	mkdir -p $(dir $@)
-	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_top $(dir $@) $(if $(LANES),LANES=$(LANES)) \
+	cd $(PROJECT) && $(GATESYN) tools/synth.tcl tce_top $(dir $@) $(LANES_DEFINE) \
 	  > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
 	cat $(dir $@)tce_top.flavours
 
@@ -164,7 +166,7 @@ equivalence-slice: $(SLICE_SYNTH)
 	cd $(PROJECT) && sha256sum --quiet -c $(dir $(SLICE_SYNTH))sources.sha256 \
 	  || { echo "equivalence-slice: the RTL changed after synthesis, run synth-slice again"; exit 1; }
 	rm -rf $(SLICE_PROOF) && mkdir -p $(SLICE_PROOF)/in
-	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-G LANES=$(LANES)) \
+	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-D TCE_LANES=$(LANES)) \
 	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) \
 	  -o $(SLICE_PROOF)/in/reference.v $(SLICE_SOURCES)
 	cp $(SLICE_SYNTH) $(SLICE_PROOF)/in/netlist.v
@@ -193,7 +195,7 @@ equivalence-slice-final:
 	cd $(PROJECT) && sha256sum --quiet -c $(dir $(SLICE_SYNTH))sources.sha256 \
 	  || { echo "equivalence-slice-final: the RTL changed after synthesis, run the slice flow again"; exit 1; }
 	rm -rf $(SLICE_FINAL_PROOF) && mkdir -p $(SLICE_FINAL_PROOF)/in
-	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-G LANES=$(LANES)) \
+	cd $(PROJECT) && $(GATESYN) ref --top tce_slice $(if $(LANES),-D TCE_LANES=$(LANES)) \
 	  $(foreach library,$(PROOF_LIBRARIES),--lib $(library)) --remove-port scan_out \
 	  -o $(SLICE_FINAL_PROOF)/in/reference.v $(SLICE_SOURCES)
 	python3 $(PROJECT)/scripts/drop_output.py $(SLICE_FINAL_NETLIST) tce_slice scan_out \
@@ -236,7 +238,7 @@ TOP_PROOF_LIBRARIES = $(filter-out %/fakeram_256x128.lib,$(PROOF_LIBRARIES)) \
 equivalence-top-final:
 	test -f $(TOP_FINAL_NETLIST) || { echo "equivalence-top-final: no final netlist, run top-final"; exit 1; }
 	rm -rf $(TOP_FINAL_PROOF) && mkdir -p $(TOP_FINAL_PROOF)/in
-	cd $(PROJECT) && $(GATESYN) ref --top tce_top --blackbox tce_slice $(if $(LANES),-G LANES=$(LANES)) \
+	cd $(PROJECT) && $(GATESYN) ref --top tce_top --blackbox tce_slice $(if $(LANES),-D TCE_LANES=$(LANES)) \
 	  $(foreach library,$(TOP_PROOF_LIBRARIES),--lib $(library)) --remove-port scan_out \
 	  -o $(TOP_FINAL_PROOF)/in/reference.v $(TOP_SOURCES)
 	python3 $(PROJECT)/scripts/drop_output.py $(TOP_FINAL_NETLIST) tce_top scan_out \
