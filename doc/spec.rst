@@ -570,7 +570,9 @@ goal at four, six and eight lanes. ``LANES`` is 4, because with 16 slots a
 lane takes about 14,600 cells, and four lanes bring the slice to 75,300 cells
 at the first synthesis, nearest the planned 74,000 cells and 12,200 um2 of
 standard cells. Five lanes give 90,400 cells and six 108,900. The figures of
-each run are given in ``runs/``.
+each run are given in ``runs/``. The macro ``TCE_LANES`` (4 if undefined) sets
+``LANES`` for both levels and ``ID.LANES``, because the hardened slice is
+instantiated with no parameter override.
 
 5 Top
 =====

@@ -3,8 +3,13 @@
 // Slice partition: lanes, list banks and fill path
 // ============================================================
 
+// Lanes of each slice, one value for both levels
+`ifndef TCE_LANES
+`define TCE_LANES 4
+`endif
+
 module tce_slice #(
-  parameter int LANES = 4
+  parameter int LANES = `TCE_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,9 +3,12 @@
 // Bushbuck-TCE engine top level
 // ============================================================
 
-module tce_top #(
-  parameter int LANES = 4
-) (
+// Lanes of each slice, one value for both levels
+`ifndef TCE_LANES
+`define TCE_LANES 4
+`endif
+
+module tce_top (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -51,6 +54,10 @@ module tce_top #(
   // verilator lint_on UNUSEDSIGNAL
   output logic [35:0]  scan_out
 );
+
+  // The slices are hardened once and placed with no parameter override, so
+  // both levels take their lanes from TCE_LANES and the top has no parameter.
+  localparam int LANES = `TCE_LANES;
 
   // ----------------------------------------------------------
   // Resets
@@ -586,9 +593,7 @@ module tce_top #(
   // ----------------------------------------------------------
 
   // Side 0 is the west pair, side 1 the east pair, upper slice first
-  tce_slice #(
-    .LANES (LANES)
-  ) u_slice0 (
+  tce_slice u_slice0 (
     .clk           (clk),
     .rst_n         (side_rst_n[0]),
     .scan_en       (scan_en),
@@ -610,9 +615,7 @@ module tce_top #(
     .idle          (slice_idle_flag[0][0])
   );
 
-  tce_slice #(
-    .LANES (LANES)
-  ) u_slice1 (
+  tce_slice u_slice1 (
     .clk           (clk),
     .rst_n         (side_rst_n[1]),
     .scan_en       (scan_en),
@@ -634,9 +637,7 @@ module tce_top #(
     .idle          (slice_idle_flag[1][0])
   );
 
-  tce_slice #(
-    .LANES (LANES)
-  ) u_slice2 (
+  tce_slice u_slice2 (
     .clk           (clk),
     .rst_n         (side_rst_n[0]),
     .scan_en       (scan_en),
@@ -658,9 +659,7 @@ module tce_top #(
     .idle          (slice_idle_flag[0][1])
   );
 
-  tce_slice #(
-    .LANES (LANES)
-  ) u_slice3 (
+  tce_slice u_slice3 (
     .clk           (clk),
     .rst_n         (side_rst_n[1]),
     .scan_en       (scan_en),

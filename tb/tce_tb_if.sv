@@ -48,7 +48,9 @@ interface tce_tb_if;
   logic         apb_pready;
   logic         apb_pslverr;
 
-  // Lanes of each slice instance, 0 unless a second top fills them in
+  // Lanes asked of the build and lanes of each slice instance, 0 unless a
+  // second top fills them in
+  int           requested_lanes;
   int           slice_lanes [4];
 
 endinterface

@@ -2189,6 +2189,9 @@ package tce_tb_tests_pkg;
       start_engine();
       $display("NOTE ID.LANES %0d, slices built with %0d, %0d, %0d and %0d lanes", model.lanes,
                vif.slice_lanes[0], vif.slice_lanes[1], vif.slice_lanes[2], vif.slice_lanes[3]);
+      if (vif.requested_lanes != model.lanes) begin
+        fail($sformatf("ID reports %0d lanes in a build asked for %0d", model.lanes, vif.requested_lanes));
+      end
       for (int slice = 0; slice < SLICES; slice++) begin
         if (vif.slice_lanes[slice] == 0) begin
           fail($sformatf("lanes of u_slice%0d not given, since the second testbench top is missing", slice));
