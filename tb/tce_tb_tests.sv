@@ -2124,6 +2124,31 @@ package tce_tb_tests_pkg;
       end
     endtask
 
+    // A merge in lane 1 of every slice that ends on its last word of A while B holds words
+    // 320 to 335 in its window and slots, then a merge whose lists both begin in slot 1.
+    // The second task must fetch its own word 641 into slot 1 of B, because a word left
+    // there by the first task would take the place of four matches. Lane 0 holds a long
+    // merge and a next task meanwhile, so that both tasks go to lane 1.
+    task ended_task_slots();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        task_driver.push(range_task(slice, 2048, 512, 2048, 512));
+      end
+      wait_clk(20);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        task_driver.push(range_task(slice, 3072, 16, 3072, 16));
+      end
+      wait_clk(20);
+
+      for (int slice = 0; slice < SLICES; slice++) begin
+        task_driver.push(range_task(slice, 640, 128, 1280, 64));
+      end
+      wait_clk(80);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        task_driver.push(range_task(slice, 2564, 16, 2564, 16));
+      end
+      wait_tasks_done();
+    endtask
+
     // Searches in slice 0 whose long list A begins at position 1 to 3 of word 4 q + 2, and
     // whose short list B is that whole word, so that its first IDs are masked in A
     task masked_first_word();
@@ -2173,6 +2198,7 @@ package tce_tb_tests_pkg;
       timing_burst(2, 0);
 
       stale_slots();
+      ended_task_slots();
       masked_first_word();
       rows_across_halves();
       note("lane timing and slot checks done");
