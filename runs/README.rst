@@ -31,24 +31,27 @@ slice clock branch      top     clock tree  +22.0    0         10.0  --        -
 slice clock branch      top     final       +38.7    0         8.0   --        0      --          e1e6f82
 balanced B scan chains  slice   final       +16.1    0         9.6   --        0      45,168      e1e6f82
 leaf flavour step       top     final       +58.82   0         7.3   --        0      273,735     2c96cda
+three mends             top     final       +46.19   0         9.0   --        0      273,735     9decd0c
 ======================  ======  ==========  =======  ========  ====  ========  =====  ==========  ========
 
 The records of these runs are in this folder, one file for each decision.
 The two runs of e1e6f82 applied a patch to that commit. Both changes were
 adopted in 990f377 (the top's tree) and fbec4bf (the stepping B chains).
 ``layout.png`` is drawn by ``make layout-picture`` from the routed top of
-the clean build of 8f65b15 (the build of the release run), with the slice
+the clean build of 9decd0c (the build of its sign-off run), with the slice
 abstract read through ``LAYOUT_LEFS``. ``flow/scripts/layout_image.tcl``
 draws it off screen at 1,280 pixels, and ImageMagick's ``convert`` reduces it
 to 640 pixels and 64 colours. ``signoff.csv`` is written by the sign-off command's
-``--record`` option from the runs of section 2 (since 2026-12-25 from the
-adopted runs of 7e76ba7 and f43876d) and is compared by its record check.
+``--record`` option from the runs of section 2 (since 2026-12-26 from the
+runs of 9decd0c) and is compared by its record check.
 ``2026-12-25-adopted-table.rst`` is written by ``scripts/release_table.py``
 from those runs' reports, with ``2026-12-25-adopted-slvt.txt`` from ``make
 check-routed``. ``2026-12-25-release-table.rst`` is written by the same script
 from the reports of the release run of 8f65b15, with
 ``2026-12-25-release-slvt.txt`` from that run's own checks of the final
-netlists.
+netlists. ``2026-12-26-top-mends-table.rst`` is written by the same script
+from the reports of the run of 9decd0c, with ``2026-12-26-top-mends-slvt.txt``
+from that run's own checks.
 
 2 Sign-off runs
 ===============
@@ -94,4 +97,9 @@ adopted, record         top     SIGNOFF PASS, 28 checks                 7e76ba7
 adopted, figure checks  top     stepping B, PARTIAL, 11 checks passed   f43876d
 adopted, mutants        top     stepping B, 29 of 30, 19 of 20          f43876d
 adopted, layout checks  top     stepping B, stopped in drc              f43876d
+mends, record           slice   FAIL: design, parameter override        a435591
+mends, record           slice   SIGNOFF PASS, 27 checks                 9decd0c
+mends, record           slice   stepping B, SIGNOFF PASS, 28 checks     9decd0c
+mends, record           top     SIGNOFF PASS, 28 checks                 9decd0c
+mends, record           top     stepping B, SIGNOFF PASS, 29 checks     9decd0c
 ======================  ======  ======================================  ========
