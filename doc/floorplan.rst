@@ -232,10 +232,10 @@ spread its registers and SRAM clock pins over 44.9 ps at SS. After detailed
 routing, the leaf buffers whose sinks are reached earliest on the extracted
 wires therefore become RVT, and those reached latest SLVT, until the spread
 is within 35 ps. The flavours of a cell share its footprint, pins and input
-load, so no cell moves and no wire changes. On the layout of 2c96cda this
-changed 35 of the 351 leaves, 27 to RVT and 8 to SLVT, and the spread became
-36.1 ps at SS (run record Routed flavour step of the top's leaf clock
-buffers). The root of ``pclk`` is a BUFx4 in place of the tree's BUFx24, so
+load, so no cell moves and no wire changes. On the layout of 9decd0c this
+changed 29 leaves, 25 to RVT and 4 to SLVT, and the flow judged the spread at
+34.3 ps, but sign-off's extraction gives 44.5 ps at SS, so the limit is
+missed (run record Sign-off of the top with its three mends). The root of ``pclk`` is a BUFx4 in place of the tree's BUFx24, so
 that the port's driver adds about 13 ps to its insertion delay at SS rather
 than 23.
 

@@ -20,13 +20,12 @@ on M8 and M9. It runs on one core clock ``clk`` at 851 ps and one APB clock
 
 Two revisions are delivered, the base and stepping B. They share pins,
 outline, LEF and clock tree, and differ only inside the slices' bank arbiters
-(section 7). In one ``make signoff`` under the release bars on 8f65b15, the
-base slice, the base top, the stepping B slice and the stepping B top say
-SIGNOFF PASS. The layouts of release 1.0
-were signed off under the release bars on b218e28, d0e7fbe and 4f268ec. The
-top of 2c96cda changes only the flavour of 35 leaf clock buffers and the
-root buffer of ``pclk`` (section 2.2), and no whole sign-off run has judged
-it yet.
+(section 7). In one ``make signoff`` on 9decd0c, with the figures recorded,
+the base slice, the base top, the stepping B slice and the stepping B top say
+SIGNOFF PASS. Two of the project's own checks fail in that run: the top's
+clock tree spreads over 44.5 ps at SS against 40 ps, and the kept fault of
+the top proof ends with no answer. The layouts of release 1.0 were signed off
+under the release bars on b218e28, d0e7fbe and 4f268ec.
 
 Every figure below names the run that gave it by its commit, as the runs
 table does, and all sign-off runs are of sign-off 1.6d. Figures that rest on
@@ -160,69 +159,25 @@ signed off at SS 0.63 V 100 C for setup and at FF for hold, with 5% OCV.
 The engine's Liberty views give the insertion delay of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest
 arrival at the engine's sinks, as a function of the transition at the pin.
-The views were read from the base hand-off build, which is made from the
-layout and extraction of the top's whole run on 807cb1d. The figures of
-``clk`` (rising edge) and sign-off's mean arrival at the registers, from which
-the port budgets count, are listed in the following table in ps.
-
-=================  ===============  ===============  ===============
-Corner             Liberty, 0 ps    Liberty, 40 ps   Sign-off mean
-                   transition       transition       arrival
-=================  ===============  ===============  ===============
-slow (SS 0.63 V,   691.1 to 796.0   705.7 to 810.6   766.0
-100 C)
-typical (0.70 V,   500.6 to 579.0   514.0 to 592.4   548.5
-25 C)
-fast (0.77 V,      388.4 to 467.3   399.5 to 478.4   423.5
-0 C)
-=================  ===============  ===============  ===============
-
-The figures of ``pclk`` from the same views and run are listed in the
-following table in ps.
-
-===========  ===============  ===============  ===============
-Corner       Liberty, 0 ps    Liberty, 40 ps   Sign-off mean
-             transition       transition       arrival
-===========  ===============  ===============  ===============
-slow         174.2 to 187.1   189.1 to 201.9   195.9
-typical      121.9 to 134.7   135.6 to 148.4   139.8
-fast         91.7 to 105.1    103.1 to 116.5   107.7
-===========  ===============  ===============  ===============
-
-Of the 766.0 ps of ``clk`` at SS, the slice's own tree takes 282.3 ps (the
-slice's mean arrival, whole run 8d9d5ee). The spread of the sinks is given
-in First whole sign-off runs, section 2.
-
-The views of stepping B were built in the same way from the stepping B top
-and the extraction of its release run (SIGNOFF FAIL on the record check
-alone, f2cdc47). Their
-``clk`` figures differ from those above by at most 0.3 ps, and their
-``pclk`` figures are the same. The views of the release run replace all of
-these figures, and the sign-off mean arrival of stepping B is open
-(section 9).
-
-The layouts of the release run of 8f65b15 have the top's clock tree of LVT
-buffers with a branch of its own for the slice clock pins. Views of the base
-top built in the same way from its release run give the figures in the
+The layouts of 9decd0c have the top's clock tree of LVT buffers with a
+branch of its own for the slice clock pins, leaf buffers of RVT and SLVT at
+the two ends of the routed spread, and a BUFx4 root on ``pclk``. Views of the
+base top built in the same way from that run give the figures in the
 following table, in ps at 0 ps transition, with sign-off's mean arrival in
-parentheses. They equal those of the whole run on 7e76ba7, which judged the
-same layout. With them the die's tree supplies about 228 ps less of the
-engine's ``clk`` at SS than with release 1.0.
+parentheses. The stepping B views differ by at most 0.8 ps.
 
 ===========  ======================  ======================
 Corner       ``clk``                 ``pclk``
 ===========  ======================  ======================
-slow         493.1 to 572.7 (537.6)  105.7 to 114.2 (130.9)
-typical      378.5 to 447.6 (415.7)  80.5 to 87.0 (97.1)
-fast         309.4 to 377.5 (346.3)  66.4 to 71.7 (78.1)
+slow         502.3 to 581.3 (563.3)  78.9 to 91.6 (112.0)
+typical      388.9 to 457.0 (440.2)  59.3 to 68.0 (79.4)
+fast         320.3 to 388.3 (369.2)  48.1 to 54.5 (61.5)
 ===========  ======================  ======================
 
-The ``pclk`` means lie 9 to 21 ps above these views, because the views are
-written without a driving cell and the tree's BUFx24 root loads the pin, so
-the check of the views fails two ``pclk`` items. On the top of 2c96cda the
-root of ``pclk`` is a BUFx4, and the port's driver adds 13.4, 8.5 and 5.7 ps
-at SS, TT and FF in place of 23.5, 14.9 and 10.1 ps (run record Routed
-flavour step of the top's leaf clock buffers). Its views are not built yet.
+The ``pclk`` means lie 10 to 27 ps above these views, because the views are
+written without a driving cell and the port's driver loads the root, so the
+check of the views fails two ``pclk`` items. Sign-off's means are the figures
+to use for ``pclk``.
 
 2.3 The die's clock tree
 ------------------------
@@ -230,16 +185,16 @@ flavour step of the top's leaf clock buffers). Its views are not built yet.
 The die's tree must treat each engine's ``clk`` pin as a sink that already
 has the engine's insertion delay behind it, and balance it against its other
 sinks with that delay subtracted. The die's clock therefore reaches each
-engine's pin about 766 ps earlier at SS than it reaches a plain register of
+engine's pin about 563 ps earlier at SS than it reaches a plain register of
 the die, so that the engine's registers see the clock at the die tree's mean
 arrival. The engine's port budgets count from that mean arrival, which makes
 them budgets against the die's own clock at the NoC router and the graph
-scheduler. The same holds for ``pclk`` with about 196 ps at SS.
+scheduler. The same holds for ``pclk`` with about 112 ps at SS.
 
 A tree that takes the engine's pin as a plain sink clocks the engine's
-registers about 766 ps late at SS. Its outputs then reach the neighbours
+registers about 563 ps late at SS. Its outputs then reach the neighbours
 that much later than their budget allows, and its inputs lose that much hold
-margin. The insertion changes from 766.0 ps at SS to 423.5 ps at FF, so the
+margin. The insertion changes from 563.3 ps at SS to 369.2 ps at FF, so the
 die must check the balance at every corner that it times, with the figure of
 that corner.
 
@@ -249,8 +204,8 @@ does. The balance only decides whether the die's paths fit the budgets of
 section 1.2, against which the engine was signed off. Where the die's tree
 takes a single insertion figure from the Liberty, that figure lies between
 the minimum and the maximum and may differ from sign-off's mean arrival by
-some tens of ps (the middle of the SS range at 0 ps transition is 743.5 ps,
-against 766.0 ps). The difference counts against the port budgets.
+some tens of ps (the middle of the SS range at 0 ps transition is 541.8 ps,
+against 563.3 ps). The difference counts against the port budgets.
 
 3 Resets
 ========
@@ -314,16 +269,13 @@ corner, from sign-off's power check, is listed in the following table.
 ==================================  =======================  ==================
 Figure                              Value                    Source
 ==================================  =======================  ==================
-Engine, base                        343.8 mW                 top release run,
-                                                             8f65b15
-One slice, base                     74.05 mW, 67.4 mW of it  slice release run,
-                                    in the list banks        8f65b15
-One slice, stepping B               74.07 mW                 slice release run,
-                                                             8f65b15
-Engine, stepping B                  343.9 mW                 top release run,
-                                                             8f65b15
-Current per rail, one engine        491 mA at 0.70 V         343.8 mW / 0.70 V
-Eight engines                       2.75 W, 3.93 A per rail  8 x 343.8 mW
+Engine, base                        344.8 mW                 top run, 9decd0c
+One slice, base                     74.24 mW, 67.4 mW of it  slice run, 9decd0c
+                                    in the list banks
+One slice, stepping B               74.26 mW                 slice run, 9decd0c
+Engine, stepping B                  344.9 mW                 top run, 9decd0c
+Current per rail, one engine        493 mA at 0.70 V         344.8 mW / 0.70 V
+Eight engines                       2.76 W, 3.94 A per rail  8 x 344.8 mW
 ==================================  =======================  ==================
 
 The SRAMs' power comes from their Liberty views and the stated figures of
@@ -482,10 +434,8 @@ Slice ECO (limit 300)          --                        105 instances (53 added
 Slice setup at SS, hold at FF  +21.98 ps, +8.7 ps        +21.95 ps, +8.7 ps
 Slice mean ``clk`` arrival,    282.3 ps                  282.5 ps
 SS
-Slice sign-off                 SIGNOFF PASS (release     SIGNOFF PASS (release
-                               bars, 8f65b15)            bars, 8f65b15)
-Top sign-off                   SIGNOFF PASS (release     SIGNOFF PASS (release
-                               bars, 8f65b15)            bars, 8f65b15)
+Slice sign-off                 SIGNOFF PASS (9decd0c)    SIGNOFF PASS (9decd0c)
+Top sign-off                   SIGNOFF PASS (9decd0c)    SIGNOFF PASS (9decd0c)
 =============================  ========================  ========================
 
 7.2 Proofs
@@ -592,20 +542,11 @@ whole run passes.
 9 Open figures
 ==============
 
-The figures that the release run must fill in are listed in the following
-table.
+The figure that no run has given yet is listed in the following table.
 
 =========================================  ==================================
 Figure                                     Section
 =========================================  ==================================
-Engine Liberty insertion delays of the     2.2
-release run, base and stepping B
-Stepping B top verdict, power, IR drop     2.2, 4.1, 4.2, 7.1
-and mean clock arrival
 Tracks above the keep-out for the          5
 monitor, in the layout and the LEF
-Stepping B slice chain lengths and its     6
-scan shift run
-Manifest, and the stepping B views once    8
-its top passes
 =========================================  ==================================
