@@ -97,7 +97,8 @@ The slices' layouts are those of 8f65b15. Their mutant draw changed with the
 top's RTL: 26 of 30 are caught, against 27, because mutant 27 (the ended
 task's test in ``tce_lane_buffer``, ``!owner_next[s]`` inverted) survives.
 The test added in 2d5c7b7 fails with that mutant in one slice or in all four
-and passes without it. No mutant check has run it yet.
+and passes without it, and the slice's mutant check in a rehearsal of CI on
+ed8b442 caught 27 of 30, mutant 27 among them.
 
 4 Own checks and misses
 =======================
