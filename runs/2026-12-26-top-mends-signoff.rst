@@ -37,7 +37,8 @@ slice started on a435591 refused it within 8 minutes:
 A hardened slice is instantiated with no parameter override, and its netlist
 has no parameter. The run was stopped, and since 9decd0c both levels take
 their lanes from the macro ``TCE_LANES`` (4 if undefined). With the default,
-the top and slice synthesis netlists equal those of 1c014a8 byte for byte.
+the macro leaves both synthesis netlists as they were with the parameter
+(e3063ba), and the slice netlist equals that of 1c014a8.
 The tests of f15ec43 and ``make lanes-id`` fail on the RTL of 1c014a8 and
 pass on 9decd0c (commit messages). The top was laid out anew from the
 mended RTL, with no ECO of the routed top.
